@@ -30,7 +30,7 @@ export TMPDIR := /tmp
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version)
 
-.PHONY: all grade synth floorplan pdn place cts route eco final model test mutants early check-floorplan check-floorplan-selftest clock-report vt-share scan-shift scan-shift-selftest xcheck xcheck-selftest signoff clean FORCE
+.PHONY: all grade synth floorplan pdn place cts route eco final model test mutants early check-floorplan check-final check-floorplan-selftest clock-report vt-share scan-shift scan-shift-selftest xcheck xcheck-selftest signoff clean FORCE
 
 all: place
 
@@ -154,6 +154,10 @@ early: $(BUILD_DIR)/4_place.odb
 check-floorplan: $(BUILD_DIR)/4_place.odb
 	STAGE_CORNERS=SS openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
+# The same check on the finished layout
+check-final: $(BUILD_DIR)/8_final.odb
+	CHECK_DB=$(BUILD_DIR)/8_final.odb STAGE_CORNERS=SS openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_final.log
+
 # Planted floorplan faults, which the check must catch
 check-floorplan-selftest: $(BUILD_DIR)/4_place.odb
 	STAGE_CORNERS=SS openroad -no_init -exit tests/cases/check_floorplan_bad.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan_selftest.log
@@ -176,9 +180,15 @@ vt-share: $(BUILD_DIR)/8_final.odb
 	@mkdir -p $(LOG_DIR)
 	openroad -no_init -exit scripts/vt_share.tcl 2>&1 | tee $(LOG_DIR)/vt_share.log
 
-signoff: final check-floorplan clock-report vt-share xcheck
-	$(MAKE) scan-shift SCAN_DB=$(BUILD_DIR)/8_final.odb
-	signoff run $(SIGNOFF_CONFIG)
+# Whole sign-off: every stage, the project's own checks, then the sign-off command
+# Each own check runs even when an earlier one fails, and the target fails if any did.
+signoff: final
+	failed=0; \
+	for target in check-final clock-report vt-share xcheck scan-shift; do \
+	  $(MAKE) $$target SCAN_DB=$(BUILD_DIR)/8_final.odb || { echo "make: $$target failed"; failed=1; }; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || failed=1; \
+	exit $$failed
 
 clean:
 	rm -rf $(BUILD_DIR) $(KIT_DIR) $(MODEL_DIR)

@@ -82,9 +82,9 @@ set_input_delay -clock clk -max 350 [get_ports rst_n]
 set_input_delay -clock clk -min 0 [get_ports rst_n]
 
 # Bound the reset to one period from its pin
-# It is asserted asynchronously and released through the two-stage synchronizer, so only the
-# synchronizer flops see it and no clock relation applies.
+# The pin is asynchronous to clk and is sampled only by the synchronizer's first stage, so no
+# clock relation applies.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 
-# Drop hold and removal on the reset, whose release the synchronizer retimes
+# Drop hold on the reset, which the synchronizer retimes on both edges
 set_false_path -hold -from [get_ports rst_n]

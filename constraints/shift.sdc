@@ -66,9 +66,9 @@ set_input_delay -clock clk -max 3500 [get_ports rst_n]
 set_input_delay -clock clk -min 0 [get_ports rst_n]
 
 # Bound the reset to one shift period from its pin
-# The synchronizer flops take it asynchronously. Through the bypass it also reaches every register,
+# The synchronizer's first stage samples it. Through the bypass it also reaches every register,
 # and the tester holds it steady while the chains shift, so a bound replaces the clocked check.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
 
-# Drop hold and removal on the reset, which stays steady while the chains shift
+# Drop hold on the reset, which stays steady while the chains shift
 set_false_path -hold -from [get_ports rst_n]

@@ -2,7 +2,9 @@ Civet-XPB design review
 =======================
 
 The plan was reviewed against the requirements alone by reviewers who had no
-part in it, and each fault below was shown with a failing case. The plan was
+part in it, and each fault below was shown with a failing case. Rows R13 to R18
+come from a second reading of the plan and the requirements, in which nothing
+was run, and each has a directed test on the design as it stands. The plan was
 then fixed as the fix column says, and the design plan and the interface
 specification carry the fixes. The status column gives the latest result and the run that gave it, as
 recorded in the runs folder.
@@ -131,3 +133,64 @@ recorded in the runs folder.
        estimates. The straps over each macro carry at least 4 mA.
      - Sign-off power and IR
      - Not yet run
+   * - R13
+     - ``rst_n`` falls just before a clock edge. The synchronizer clears
+       asynchronously, so its output falls at any time into the data inputs
+       of flip-flops that all have a synchronous reset, and the ports can
+       enter reset in different cycles while the arbiters still run.
+     - High
+     - Fixed. Both edges of ``rst_n`` are sampled by the two synchronizer
+       flip-flops, which have no clear. A pulse of two cycles always resets
+       the tile.
+     - ``test=reset`` (pulse sampled by one edge), sign-off ``crossings``
+       with the synchroniser scheme on ``rst_n``
+     - STATUS_R13
+   * - R14
+     - A 1 ns pulse on ``rst_n`` in traffic gives a reset of a few cycles. A
+       cell launched before the sender saw ``credit{i}_reset`` arrives after
+       reset and is accepted, so the sender holds a credit more than
+       admission counts and the pool can overflow.
+     - High
+     - Fixed. A hold counter keeps every reset at least 40 cycles long, and
+       the specification limits the link round trip to 23 cycles.
+     - ``test=reset`` (short pulse with a cell in flight)
+     - STATUS_R14
+   * - R15
+     - Software writes reserve 0 for queue (0, 0). Its two credits are taken
+       back, no event makes a new one, and the queue can never receive a cell.
+       Reserve 1 cannot carry one cell a rotation.
+     - Medium
+     - Fixed. A reserve below 2 is refused. The specification gives the link
+       round trip within which two credits carry one cell a rotation.
+     - ``test=reserve`` (writes of 0 and 1 refused)
+     - STATUS_R15
+   * - R16
+     - A request is accepted and then refused after a double-bit error, or
+       cancelled by a reset of the tile. No port reports it, so the arbiter
+       waits for a cell that never comes, or takes the next one as its answer.
+     - High
+     - Already handled by the design. ``deq{j}_ready`` rises after the
+       handling edge, and a cell's first beat follows exactly five edges
+       later. The specification now states this rule for refused and
+       cancelled requests, and that a cell cut by reset is short.
+     - ``test=queue`` and ``test=reset`` (arbiter judges by the rule)
+     - STATUS_R16
+   * - R17
+     - A one-cell queue waits forever for a head link that has no successor,
+       and a dequeue that meets an enqueue on it can leave the head pointing
+       at itself, so a cell is sent twice and the next is lost. At full rate
+       queues (1, 1), (2, 4) and (3, 7) meet this in every rotation.
+     - High
+     - Already handled by the design. A one-cell queue needs no valid head
+       link, and the enqueued cell becomes the head with its link invalid.
+     - ``test=queue`` (40 rotations of coincident enqueue and dequeue)
+     - STATUS_R17
+   * - R18
+     - A double-bit error fails queue (0, 0), but its sender keeps its credits
+       and each arrival frees one, so the queue grows to most of the shared
+       space and the other 31 queues share what is left until reset.
+     - High
+     - Already handled by the design. A cell for a failed queue is dropped
+       and its credit held until reset, so the queue takes no address.
+     - ``test=ecc`` (traffic to the failed queue)
+     - STATUS_R18

@@ -72,24 +72,34 @@ input budgets are 35% and the output budgets 40% of the 10 ns period.
 Reset and credit reset
 ----------------------
 
-``rst_n`` is active low and asynchronous. It is released inside the tile
-through a two-stage synchronizer and one distribution register, so you can
-drive it from any reset source. The first edge at which the tile is out of
-reset is the fourth rising edge of ``clk`` after ``rst_n`` rises (edge 0). The tile can be reset alone while the
-fabric carries traffic.
+``rst_n`` is active low and asynchronous to ``clk``. Both its edges are
+sampled inside the tile by a two-stage synchronizer, so you can drive it from
+any reset source. Hold it low for at least two cycles of ``clk``. A hold
+counter then keeps the tile in reset until the 43rd rising edge of ``clk``
+after ``rst_n`` rises (edge 0), so every reset lasts at least 40 cycles. The
+tile can be reset alone while the fabric carries traffic.
 
-From the second rising edge after ``rst_n`` falls until edge 0, the tile
+From the third rising edge after ``rst_n`` falls until edge 0, the tile
 accepts no input beat and no dequeue request, ``credit{i}_reset`` is high, and
 ``credit{i}_valid``, ``out{j}_valid``, ``deq{j}_ready`` and ``nonempty{j}``
 are low. Every cell inside the tile or in flight is lost.
 
 An ingress processor that sees ``credit{i}_reset`` high must clear its credit
-counts for this tile and drop any partial cell that it is sending. Beats sent
+counts for this tile and drop any partial cell that it is sending. The link
+round trip, from a credit or ``credit{i}_reset`` leaving the tile to the first
+beat sent in reply reaching it, must be at most 23 cycles. Beats sent
 while the signal is high are not accepted. ``credit{i}_reset`` falls
 after edge 0, and each input then receives its 16 reserve credits, one per
 cycle, so the sender holds two credits for every queue within 17 cycles. A
 configuration cell on input 0 needs no credit and is accepted from edge 0.
 The output arbiters can transfer their first request at edge 1.
+
+A request that was outstanding when the tile went into reset is cancelled, and
+a cell cut by the reset leaves ``out{j}`` with fewer than 16 beats. The output
+arbiter sees both from the ports, by the rule in the interface specification
+(section Output link): a request whose cell does not start exactly five edges
+after ``deq{j}_ready`` rises again delivered nothing, and a short cell must be
+dropped.
 
 Scan
 ----

@@ -18,8 +18,8 @@ at a rising edge, and an output changes only just after a rising edge. Every
 input and every output has its own register at the pin.
 
 Edges are numbered from the end of reset. Edge 0 is the first rising edge at
-which the tile is out of reset, which is the fourth rising edge after
-``rst_n`` rises. A statement such as "sampled at edge a" means that the
+which the tile is out of reset, which is the 43rd rising edge after
+``rst_n`` rises (see `Reset`_). A statement such as "sampled at edge a" means that the
 testbench drives the value after edge a-1 and the tile captures it at edge a.
 A statement such as "visible after edge a" means that the testbench sees the
 value when it samples at edge a+1.
@@ -64,7 +64,7 @@ Clock, reset and scan:
 Port           Width Direction Meaning
 ============== ===== ========= ====================================================
 ``clk``        1     in        Core clock, 1.0 GHz (100 MHz in scan shift)
-``rst_n``      1     in        Asynchronous reset, active low
+``rst_n``      1     in        Reset, active low, sampled at both edges
 ``scan_en``    1     in        Scan shift enable, also the clock-gate test enable
 ``scan_mode``  1     in        Scan test mode, bypasses the reset synchronizer
 ``scan_in``    8     in        Scan chain inputs
@@ -130,7 +130,9 @@ counter:
   had its response sent. The new cell is dropped.
 
 A cell that arrives for a failed queue (see `Link errors`_) is dropped without
-a protocol error, and its credit is held until reset.
+a protocol error, and its credit is held until reset. A failed queue therefore
+takes no further address, and its sender runs out of credits for it once it
+has used those it held.
 
 An aborted pool cell is never enqueued. Its credit has already been freed, so
 admission handles it as for a good cell. It stops counting in Q(q) at the edge
@@ -180,12 +182,22 @@ A freed credit that is eligible and is the only held credit of its input
 leaves within 8 cycles of the edge at which the first beat of its cell was
 sampled, so the sender sees it at the latest at that edge plus 9. The order in which one input's eligible credits leave is free.
 
+A credit that leaves the tile must come back in a cell soon enough for two
+credits to carry one cell in every rotation. The sender and the links must
+therefore bring the first beat of a cell to the tile within 23 cycles of the
+edge after which its credit leaves (``credit{i}_valid`` high), so that a credit
+is used again within 32 cycles of its last use. This limit is the link round
+trip that the rest of this document assumes.
+
 After reset, H(q) = r(q) = 2 and A(q) = 0 for every queue. From edge 0 each
 input returns its 16 reserve credits, one per cycle, so the sender holds two
 credits for every queue within 17 cycles.
 
-A write to a ``RESERVE`` register that would take the sum of reserves above 252
-is refused and changes nothing. A raised reserve adds the difference to H(q).
+A write to a ``RESERVE`` register with a value below 2, or one that would take
+the sum of reserves above 252, is refused and changes nothing. The reserve is
+the number of credits that a queue keeps in circulation, so a queue with no
+reserve would never receive a credit again, and one with a single credit could
+not carry a cell in every rotation. A raised reserve adds the difference to H(q).
 Those credits leave under the rules above, so they leave only while S >= 0. A
 lowered reserve first takes the difference from H(q). What H(q) cannot cover is
 taken from the next credits of q that are freed. The credits that queue q has
@@ -234,6 +246,20 @@ address returns to the free pool at edge S + 17.
 With a request transferred before every dequeue phase, an output sends one
 cell in every rotation, back to back.
 
+Every transferred request ends with a rise of ``deq{j}_ready``, and the arbiter
+can tell from the ports alone whether it will deliver a cell. If
+``deq{j}_ready`` is sampled high at edge h after being low since the transfer,
+the request was handled at edge h - 1, and its cell's first beat is sampled at
+edge h + 5. If ``out{j}_sop`` is low at edge h + 5, the request delivered
+nothing: it was refused, or a reset cancelled it. A configuration response on
+output 0 never starts at that edge, since it takes a dequeue phase of its own
+and the pending request then waits for the next one. The arbiter must then take the request as
+answered and not wait for a cell.
+
+A reset cuts a cell that is being sent: ``out{j}_valid`` falls before the
+sixteenth beat. A cell with fewer than 16 beats on ``out{j}`` is incomplete and
+must be dropped by the receiver.
+
 ``out{j}_valid`` is high on exactly the 16 beats of each cell, and
 ``out{j}_sop`` on the first. ``out{j}_type`` holds the cell's type on every
 beat and is zero between cells. ``out{j}_data`` is zero between cells.
@@ -252,8 +278,13 @@ inputs to one output, are independent, so their relative order is free.
 
 An enqueue and a dequeue can land on the same queue at the same edge. On a
 queue that holds one cell, the dequeue takes that cell and the enqueued cell
-becomes the head, so the length stays at one. On an empty queue, the dequeue
-is refused as above and the enqueued cell stays.
+becomes the head, so the length stays at one. The dequeue of a one-cell queue
+needs no valid head link, since the queue's tail is its head. The enqueued cell
+becomes the head with its head link invalid, and a later enqueue onto it
+forwards the new link. With queues (1, 1), (2, 4) and (3, 7), whose input's
+enqueue phase is their output's dequeue phase, this happens in every rotation
+at full rate. On an empty queue, the dequeue is refused as above and the
+enqueued cell stays.
 
 Each queue keeps its head cell's link entry in a register. A dequeue uses it
 to find the next head, so the read of the link bank is never on the dequeue's
@@ -336,7 +367,7 @@ Address Register              Bits Reset   Meaning
 0x06    ``POOL_HIGH_WATER``   9    4       Most addresses taken at once
 0x07    ``FAILED_QUEUES``     32   0       Bit q set when queue q has failed (read only)
 0x08    ``RESERVE_SUM``       9    64      Sum of the reserves (read only)
-0x20+q  ``RESERVE[q]``        8    2       Reserve of queue q, 0 to 252
+0x20+q  ``RESERVE[q]``        8    2       Reserve of queue q, 2 to 252
 0x40+q  ``HIGH_WATER[q]``     9    0       Longest length of queue q
 ======= ===================== ==== ======= =============================================
 
@@ -347,25 +378,41 @@ been dequeued.
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer. The synchronizer's output then reaches each unit through a
-register of its own, so every unit sees reset one edge later than the
-synchronizer. The first two rising edges after ``rst_n`` rises are taken by
-the synchronizer and the third by the distribution register, so edge 0 is the
-fourth. ``scan_mode`` high bypasses the synchronizer, so ``rst_n`` then acts
-through the distribution register alone and edge 0 is the second rising edge
-after ``rst_n`` rises. The tile has one clock and one reset, so a reset always
-resets the whole tile.
+``rst_n`` is sampled by a two-stage synchronizer, so both its fall and its
+rise act at a rising edge of ``clk``. The synchronizer's output then reaches
+each unit through a register of its own. The tile has one clock and one reset,
+so a reset always resets the whole tile.
 
-While the tile is in reset, and from the second rising edge after ``rst_n``
-falls:
+The tile is in reset from the third rising edge after ``rst_n`` falls until
+edge 0, which is the 43rd rising edge after ``rst_n`` rises. A hold counter
+keeps the tile in reset for 40 cycles after the synchronizer sees ``rst_n``
+high again, so every reset lasts at least 40 cycles at the ports, however
+short the pulse on ``rst_n``. A pulse of two cycles or more always resets the
+tile. A shorter pulse resets it fully or not at all, depending on whether a
+rising edge samples it.
+
+The 40 cycles cover the link round trip of 23 cycles (see `Credits`_), so
+every beat that a sender launched before it saw ``credit{i}_reset`` reaches
+the tile while it is still in reset, and is ignored.
+
+``scan_mode`` high bypasses the synchronizer and the hold counter, so
+``rst_n`` then acts through the distribution register alone. The tile is then
+in reset from the second rising edge after ``rst_n`` falls, and edge 0 is the
+second rising edge after ``rst_n`` rises. The hold counter still runs, so
+``scan_mode`` must stay high until the 43rd rising edge after ``rst_n`` rises,
+or the tile goes back into reset until then.
+
+While the tile is in reset:
 
 - ``credit{i}_reset`` is high, and ``credit{i}_valid``, ``out{j}_valid``,
   ``out{j}_sop``, ``deq{j}_ready`` and ``nonempty{j}`` are low,
 - no input beat and no dequeue request is accepted.
 
-``credit{i}_reset`` tells the sender to clear its credit counts for this tile
-and to drop a partial cell. Cells inside the tile and in flight are lost.
+``credit{i}_reset`` tells the sender to clear its credit counts for this tile,
+to drop a partial cell and to send nothing until it has new credits. Cells
+inside the tile and in flight are lost. A request that was transferred on
+``deq{j}`` and not yet handled is cancelled, and a cell that is being sent on
+``out{j}`` is cut short (see `Output link`_).
 Reset empties every queue, frees every address, clears the counters and the
 failed queues, and restores every register to its reset value. SRAM contents
 are not cleared, and nothing reads an entry that has not been written since

@@ -467,9 +467,19 @@ test. The SRAMs are not tested by scan, and the tile has no memory self-test.
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released through the two-stage
-synchronizer in ``xpb_reset_sync``. Every other flip-flop has a synchronous
-reset, because ASAP7's scan flip-flops have no asynchronous reset. The
+``rst_n`` is sampled by the two-stage synchronizer in ``xpb_reset_sync`` on
+both edges, so no flip-flop ever sees the pin change between clock edges. An
+asynchronous clear on the synchronizer would let its output fall at any time,
+into the data inputs of flip-flops that all have a synchronous reset, and
+ports could then enter reset in different cycles while their neighbours still
+run. Every flip-flop has a synchronous reset, which also suits ASAP7's scan
+flip-flops, since none has an asynchronous reset. A 6-bit hold counter behind
+the synchronizer keeps the tile in reset for 40 cycles after the synchronizer
+sees ``rst_n`` high again. Every reset therefore lasts longer than the link
+round trip of 23 cycles, however short the pulse on ``rst_n``, and a cell that
+a sender launched before it saw ``credit{i}_reset`` arrives while the tile
+still ignores its inputs. Without the hold, a short pulse could let such a cell
+in after reset and give its sender a credit more than admission counts. The
 synchronizer's output reaches about 12,000 flip-flops, which one net cannot do
 across the strip in one cycle (run R02 missed by 790 ps there), so
 it drives one distribution register for each unit and each unit's reset tree

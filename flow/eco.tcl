@@ -38,6 +38,14 @@ proc report_violations {title counts} {
 }
 
 read_routed_parasitics $build_dir/6_route.odb $build_dir/7_eco_before.spef
+
+# Source the SDC again on the extracted wires
+# The port budgets count from the registers' mean clock arrival, which the SDC reads when it is
+# sourced, so it must see the routed clock.
+load_constraints
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/7_eco_before.spef
+}
 set before [count_violations]
 report_violations "before" $before
 

@@ -17,6 +17,10 @@ write_db $build_dir/8_final.odb
 write_def $build_dir/8_final.def
 puts "Wrote $build_dir/8_final.odb and 8_final.def"
 
+# Draw the finished layout
+exec klayout -zz -rd layout_def=$build_dir/8_final.def -rd image=$report_dir/8_final.png \
+  -r $flow_dir/layout_image.py >@ stdout
+
 # Stream the GDS
 # Cells stay as instances of the platform's cell layouts. The fakeram macros have no layout in
 # the platform and stay black boxes, which the checks read from their LEF.
@@ -58,6 +62,12 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner {SS TT FF FF_aged} {
   write_spef $view_dir/${design}_$corner.spef
 }
+foreach corner $corners {
+  read_spef -corner $corner $view_dir/${design}_$corner.spef
+}
+
+# Source the SDC again on the extracted wires, so the port budgets follow the routed clock
+load_constraints
 foreach corner $corners {
   read_spef -corner $corner $view_dir/${design}_$corner.spef
 }

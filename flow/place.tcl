@@ -35,11 +35,14 @@ proc connect_pin {inst pin net} {
 # SDFHx keeps the QN polarity of DFFHQNx. The new cell takes the old name and nets.
 # SE and SI stay open until stitching: the resizer inside the timing-driven placer
 # stalls on a scan enable net with 15,000 pins.
+# The reset synchronizer's two stages stay plain flops, off every chain.
 set swapped 0
 set unscanned {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
+  if {[regexp {^reset_sync\.(first|second)_stage$} [$inst getName]]} {
+    lappend unscanned $inst
+  } elseif {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
     set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
     if {$scan_master eq "NULL"} {
       error "No scan twin for $master_name"
@@ -64,19 +67,19 @@ foreach inst [$block getInsts] {
 puts "Scan swap: $swapped flops to SDFH"
 
 # List the flops left out
-# Only flops with an asynchronous reset or set may stay unscanned: the reset synchronizer.
+# Only the two synchronizer stages may stay unscanned.
 set synchronizers {}
 foreach inst $unscanned {
   set master [$inst getMaster]
-  if {[$master findMTerm RESETN] ne "NULL" || [$master findMTerm SETN] ne "NULL"} {
+  if {[regexp {^reset_sync\.(first|second)_stage$} [$inst getName]]} {
     lappend synchronizers $inst
-    puts "  not scanned, asynchronous reset: [$inst getName] ([$master getName])"
+    puts "  not scanned, reset synchronizer: [$inst getName] ([$master getName])"
   } elseif {![string match SDF* [$master getName]]} {
     error "Flop [$inst getName] ([$master getName]) has no scan twin"
   }
 }
 if {[llength $synchronizers] != 2} {
-  puts "Warning: expected 2 synchronizer flops, found [llength $synchronizers]"
+  error "Expected 2 reset synchronizer flops, found [llength $synchronizers]"
 }
 
 # Load the constraints

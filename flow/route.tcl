@@ -8,6 +8,13 @@ read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
 load_constraints
 set_clock_wire_rc
+
+# Source the SDC again once the wires are estimated
+# The port budgets count from the registers' mean clock arrival, which the SDC reads when it is
+# sourced. Without parasitics that mean came out 77 ps early on this tile.
+estimate_parasitics -placement
+load_constraints
+set_clock_wire_rc
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
@@ -25,21 +32,24 @@ dict for {net entry} [clock_nets] {
 puts "Routing: signals on M2-M7, $trunk_count clock trunk nets on ${clock_trunk_bottom_layer}-${clock_trunk_top_layer}"
 
 # Reserve routing room by layer
-# M2 and M3 serve the cells' pins, so they keep half and two thirds of their tracks for access.
-# M4 to M7 carry the crossbar and the write broadcast along the strip and keep most of theirs.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.2
-set_global_routing_layer_adjustment M6 0.15
-set_global_routing_layer_adjustment M7 0.15
+# M2 and M3 serve the cells' pins, so they keep a third and a quarter of their tracks for
+# access. The horizontal layers carry the write broadcast and the crossbar along the strip, and
+# all of them cross the centre, where the link banks block M2 to M4 over the macro row height.
+# There the first trial (R07, 0.5 to 0.15) overflowed by 772 over x = 220 to 280 um, mostly on
+# M6 and M4, so M4 to M7 give up only what the power straps and vias take.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.1
+set_global_routing_layer_adjustment M5 0.1
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.05
 
 # Route globally
 # Overflow stops the run here, before detailed routing, with the congestion report written.
 set congestion_report $report_dir/6_congestion.rpt
 file delete -force $congestion_report
 pin_access
-if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose} message]} {
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose} message]} {
   puts "Routing: global routing left overflow ($message)"
   puts "Routing: congestion report in $congestion_report; stopping before detailed routing"
   exit 1
@@ -53,12 +63,16 @@ puts [format "Routing: after global routing, worst setup slack %.1f ps, worst ho
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -max_utilization 70
-repair_timing -hold -hold_margin 15 -max_utilization 70
+repair_timing -hold -hold_margin 5 -max_utilization 70
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 puts [format "Routing: after repair, worst setup slack %.1f ps, worst hold slack %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Save the globally routed database
+write_db $build_dir/6_global_route.odb
+puts "Wrote $build_dir/6_global_route.odb"
 
 # Repair antennas where the technology has rules
 set antenna_layers 0
@@ -80,6 +94,8 @@ set drc_report $report_dir/6_route_drc.rpt
 puts "Routing: detailed routing on $::env(THREADS) threads"
 detailed_route \
   -output_drc $drc_report \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
   -drc_report_iter_step 10 \
   -verbose 1
 

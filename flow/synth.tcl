@@ -34,7 +34,7 @@ opt_clean -purge
 
 # Map flip-flops
 # DFFHQx4 has no scan twin, so plain flops go to DFFHQN, which the scan swap replaces by SDFH.
-# Only the two reset synchronizer flops have an asynchronous reset and land on DFFASRHQNx1.
+# The two reset synchronizer stages are kit cells in the RTL and are left as they are.
 set register_library $library_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 dfflibmap -liberty $register_library -dont_use DFFHQx4_ASAP7_75t_L -dont_use DFFLQx4_ASAP7_75t_L
 opt

@@ -235,7 +235,7 @@ module xpb_config
   assign is_high_water = command.address[7:5] == BLOCK_HIGH_WATER;
 
   assign alpha_bad = command.data > 32'(ALPHA_LIMIT);
-  assign reserve_bad = command.data > 32'(CELL_BUDGET);
+  assign reserve_bad = command.data < 32'(MIN_RESERVE) || command.data > 32'(CELL_BUDGET);
   assign write_alpha = command_valid && command.write && is_alpha && !alpha_bad;
   assign write_inject = command_valid && command.write && is_inject;
   assign clear_corrected = command_valid && command.write && is_corrected;

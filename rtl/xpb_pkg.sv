@@ -17,6 +17,9 @@ package xpb_pkg;
   localparam int LINK_CODE_WIDTH = 34;
   localparam int CELL_BUDGET = NUM_CELLS - NUM_INPUTS;
 
+  // Two credits per queue carry one cell a rotation over the link round trip
+  localparam int MIN_RESERVE = 2;
+
   // Rotation offsets: link k uses bank (n + offset) mod NUM_BANKS at edge n
   // Keep the offsets in flat vectors, four bits a link, because Icarus reads no array parameter
   localparam logic [NUM_INPUTS*PHASE_WIDTH-1:0] INPUT_OFFSETS = 16'hC840;

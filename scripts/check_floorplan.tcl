@@ -1,7 +1,9 @@
 # Floorplan and scan check
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
-read_db $build_dir/4_place.odb
+set design_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/4_place.odb"}]
+puts "check: $design_file"
+read_db $design_file
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set failures 0

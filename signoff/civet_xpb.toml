@@ -52,10 +52,10 @@ reason = "the flow swaps flip-flops for scan cells and stitches eight chains aft
 
 # Reset synchronizer
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through the two-stage synchronizer"
+reason = "rst_n is sampled on both edges by the two-stage synchronizer, whose output feeds the hold counter and the distribution registers"
 
 # Shift mode drives the reset straight from the pin
 [[crossing]]

@@ -134,8 +134,10 @@ module civet_xpb_xcheck_tb;
     for (int output_index = 0; output_index < 8; output_index++) begin
       deq_queue[output_index] = '0;
     end
+    // Start checking after the fourth rising edge of reset
+    // The synchronizer, the distribution register and the units' own registers each take one edge.
     $display("xcheck: reset asserted");
-    repeat (2) @(negedge clk);
+    repeat (4) @(negedge clk);
     checking = 1'b1;
     repeat (6) @(negedge clk);
     if (credit_reset !== 4'hf || credit_valid !== 4'h0 || out_valid !== 8'h00 || deq_ready !== 8'h00) begin
@@ -143,8 +145,9 @@ module civet_xpb_xcheck_tb;
       $display("xcheck: outputs not at their reset values during reset");
     end
     rst_n = 1'b1;
+    // Wait past edge 0, the 44th rising edge after the release, for the reserve credits
     $display("xcheck: reset released");
-    repeat (24) @(negedge clk);
+    repeat (64) @(negedge clk);
     if (credits_seen == 0) begin
       errors++;
       $display("xcheck: no reserve credit after reset");
