@@ -144,7 +144,7 @@ recorded in the runs folder.
        the tile.
      - ``test=reset`` (pulse sampled by one edge), sign-off ``crossings``
        with the synchroniser scheme on ``rst_n``
-     - STATUS_R13
+     - Fixed. ``test=reset`` passed (V06). Crossings not yet run on a final netlist
    * - R14
      - A 1 ns pulse on ``rst_n`` in traffic gives a reset of a few cycles. A
        cell launched before the sender saw ``credit{i}_reset`` arrives after
@@ -154,7 +154,7 @@ recorded in the runs folder.
      - Fixed. A hold counter keeps every reset at least 40 cycles long, and
        the specification limits the link round trip to 23 cycles.
      - ``test=reset`` (short pulse with a cell in flight)
-     - STATUS_R14
+     - Fixed. ``test=reset`` passed (V06)
    * - R15
      - Software writes reserve 0 for queue (0, 0). Its two credits are taken
        back, no event makes a new one, and the queue can never receive a cell.
@@ -163,7 +163,7 @@ recorded in the runs folder.
      - Fixed. A reserve below 2 is refused. The specification gives the link
        round trip within which two credits carry one cell a rotation.
      - ``test=reserve`` (writes of 0 and 1 refused)
-     - STATUS_R15
+     - Fixed. ``test=reserve`` passed (V06)
    * - R16
      - A request is accepted and then refused after a double-bit error, or
        cancelled by a reset of the tile. No port reports it, so the arbiter
@@ -174,7 +174,7 @@ recorded in the runs folder.
        later. The specification now states this rule for refused and
        cancelled requests, and that a cell cut by reset is short.
      - ``test=queue`` and ``test=reset`` (arbiter judges by the rule)
-     - STATUS_R16
+     - Already handled. ``test=queue``, ``test=ecc`` and ``test=reset`` passed (V06)
    * - R17
      - A one-cell queue waits forever for a head link that has no successor,
        and a dequeue that meets an enqueue on it can leave the head pointing
@@ -184,7 +184,7 @@ recorded in the runs folder.
      - Already handled by the design. A one-cell queue needs no valid head
        link, and the enqueued cell becomes the head with its link invalid.
      - ``test=queue`` (40 rotations of coincident enqueue and dequeue)
-     - STATUS_R17
+     - Already handled. ``test=queue`` passed (V06)
    * - R18
      - A double-bit error fails queue (0, 0), but its sender keeps its credits
        and each arrival frees one, so the queue grows to most of the shared
@@ -193,4 +193,4 @@ recorded in the runs folder.
      - Already handled by the design. A cell for a failed queue is dropped
        and its credit held until reset, so the queue takes no address.
      - ``test=ecc`` (traffic to the failed queue)
-     - STATUS_R18
+     - Already handled. ``test=ecc`` passed (V06)

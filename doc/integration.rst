@@ -75,11 +75,11 @@ Reset and credit reset
 ``rst_n`` is active low and asynchronous to ``clk``. Both its edges are
 sampled inside the tile by a two-stage synchronizer, so you can drive it from
 any reset source. Hold it low for at least two cycles of ``clk``. A hold
-counter then keeps the tile in reset until the 43rd rising edge of ``clk``
+counter then keeps the tile in reset until the 44th rising edge of ``clk``
 after ``rst_n`` rises (edge 0), so every reset lasts at least 40 cycles. The
 tile can be reset alone while the fabric carries traffic.
 
-From the third rising edge after ``rst_n`` falls until edge 0, the tile
+From the fourth rising edge after ``rst_n`` falls until edge 0, the tile
 accepts no input beat and no dequeue request, ``credit{i}_reset`` is high, and
 ``credit{i}_valid``, ``out{j}_valid``, ``deq{j}_ready`` and ``nonempty{j}``
 are low. Every cell inside the tile or in flight is lost.

@@ -18,7 +18,7 @@ at a rising edge, and an output changes only just after a rising edge. Every
 input and every output has its own register at the pin.
 
 Edges are numbered from the end of reset. Edge 0 is the first rising edge at
-which the tile is out of reset, which is the 43rd rising edge after
+which the tile is out of reset, which is the 44th rising edge after
 ``rst_n`` rises (see `Reset`_). A statement such as "sampled at edge a" means that the
 testbench drives the value after edge a-1 and the tile captures it at edge a.
 A statement such as "visible after edge a" means that the testbench sees the
@@ -64,7 +64,7 @@ Clock, reset and scan:
 Port           Width Direction Meaning
 ============== ===== ========= ====================================================
 ``clk``        1     in        Core clock, 1.0 GHz (100 MHz in scan shift)
-``rst_n``      1     in        Reset, active low, sampled at both edges
+``rst_n``      1     in        Reset, active low, synchronized in the tile
 ``scan_en``    1     in        Scan shift enable, also the clock-gate test enable
 ``scan_mode``  1     in        Scan test mode, bypasses the reset synchronizer
 ``scan_in``    8     in        Scan chain inputs
@@ -383,8 +383,8 @@ rise act at a rising edge of ``clk``. The synchronizer's output then reaches
 each unit through a register of its own. The tile has one clock and one reset,
 so a reset always resets the whole tile.
 
-The tile is in reset from the third rising edge after ``rst_n`` falls until
-edge 0, which is the 43rd rising edge after ``rst_n`` rises. A hold counter
+The tile is in reset from the fourth rising edge after ``rst_n`` falls until
+edge 0, which is the 44th rising edge after ``rst_n`` rises. A hold counter
 keeps the tile in reset for 40 cycles after the synchronizer sees ``rst_n``
 high again, so every reset lasts at least 40 cycles at the ports, however
 short the pulse on ``rst_n``. A pulse of two cycles or more always resets the
@@ -399,8 +399,8 @@ the tile while it is still in reset, and is ignored.
 ``rst_n`` then acts through the distribution register alone. The tile is then
 in reset from the second rising edge after ``rst_n`` falls, and edge 0 is the
 second rising edge after ``rst_n`` rises. The hold counter still runs, so
-``scan_mode`` must stay high until the 43rd rising edge after ``rst_n`` rises,
-or the tile goes back into reset until then.
+``scan_mode`` must stay high through the 42nd rising edge after ``rst_n``
+rises, or the tile goes back into reset until the 44th.
 
 While the tile is in reset:
 

@@ -10,6 +10,7 @@ package xpb_model;
   localparam int CELL_BUDGET = 252;
   localparam int READY_ADDRESSES = 4;
   localparam int RESERVE_DEFAULT = 2;
+  localparam int RESERVE_MINIMUM = 2;
   localparam int ALPHA_DEFAULT = 3;
 
   // Latencies
@@ -20,6 +21,15 @@ package xpb_model;
   localparam int RESPONSE_DELAY = 20;
   localparam int CREDIT_DEADLINE = 9;
   localparam int REFILL_CYCLES = 6;
+  localparam int REQUEST_SOP_DELAY = 5;
+  localparam int LINK_ROUND_TRIP = 23;
+
+  // Reset timing, in rising edges from the first edge that samples rst_n
+  localparam int RESET_ENTRY_EDGE = 4;
+  localparam int RESET_EXIT_EDGE = 44;
+  localparam int BYPASS_ENTRY_EDGE = 2;
+  localparam int BYPASS_EXIT_EDGE = 2;
+  localparam int RESET_HOLD_CYCLES = 40;
 
   // Register map
   localparam logic [7:0] REG_ALPHA = 8'h00;
@@ -64,6 +74,16 @@ package xpb_model;
 
   function automatic int handle_edge(int destination, int transfer_edge);
     return next_edge_with_phase(transfer_edge + 1, output_dequeue_phase(destination));
+  endfunction
+
+  // Edge at which the tile enters reset, from the edge that first samples rst_n low
+  function automatic int reset_entry_edge(int sampled_edge, bit bypass);
+    return sampled_edge + (bypass ? BYPASS_ENTRY_EDGE : RESET_ENTRY_EDGE) - 1;
+  endfunction
+
+  // Edge 0, from the edge that first samples rst_n high again
+  function automatic int reset_exit_edge(int sampled_edge, bit bypass);
+    return sampled_edge + (bypass ? BYPASS_EXIT_EDGE : RESET_EXIT_EDGE) - 1;
   endfunction
 
   function automatic int queue_number(int source, int destination);
@@ -121,6 +141,9 @@ package xpb_model;
     int join_edge;
     int read_edge;
     int link_error;
+    int first_beat_edge;
+    int beats_seen;
+    bit cut;
 
     function new(int id);
       this.id = id;
@@ -136,6 +159,9 @@ package xpb_model;
       join_edge = 0;
       read_edge = 0;
       link_error = 0;
+      first_beat_edge = 0;
+      beats_seen = 0;
+      cut = 0;
       foreach (data[k]) begin
         data[k] = '0;
         response[k] = '0;
@@ -220,8 +246,10 @@ package xpb_model;
       reset();
     endfunction
 
-    function void fail(string message);
+    // Count a quiet error without printing it, for repeats that a summary line reports
+    function void fail(string message, bit quiet = 0);
       error_count++;
+      if (quiet) return;
       if (error_count <= error_limit) begin
         if (now > -CELL_BEATS) $display("ERROR edge %0d: %s", now, message);
         else $display("ERROR in reset: %s", message);
@@ -587,6 +615,7 @@ package xpb_model;
         REG_FAILED_QUEUES, REG_RESERVE_SUM: return 1;
         [8'h20:8'h3F]: begin
           int q = address - REG_RESERVE;
+          if (value < RESERVE_MINIMUM) return 1;
           if (value > CELL_BUDGET || reserve_sum() - reserve[q] + int'(value) > CELL_BUDGET) return 1;
           if (int'(value) < reserve[q]) owed_bound[q] += reserve[q] - int'(value);
           reserve[q] = value;

@@ -17,6 +17,16 @@ module civet_xpb_tb;
   localparam int FRAME_POOL = 1;
   localparam int FRAME_CONFIG = 2;
 
+  localparam int VERDICT_PENDING = 0;
+  localparam int VERDICT_CELL = 1;
+  localparam int VERDICT_NOTHING = 2;
+
+  localparam int OUTCOME_PENDING = 0;
+  localparam int OUTCOME_CELL = 1;
+  localparam int OUTCOME_REFUSED = 2;
+  localparam int OUTCOME_CANCELLED = 3;
+  localparam int OUTCOME_LOST = 4;
+
   localparam int NEVER = 1 << 30;
   localparam int FILL_CYCLES = 3500;
 
@@ -38,6 +48,37 @@ module civet_xpb_tb;
       gap_at = -1;
       early_sop_at = -1;
       without_credit = 0;
+    endfunction
+  endclass
+
+  // Dequeue request, judged from the ports and settled by the model
+  class xpb_request;
+    int destination;
+    int source;
+    int not_before;
+    int transfer_sample;
+    int transfer_edge;
+    int ready_sample;
+    int ready_edge;
+    int verdict;
+    int outcome;
+    xpb_cell packet;
+
+    function new(int destination, int source, int not_before);
+      this.destination = destination;
+      this.source = source;
+      this.not_before = not_before;
+      transfer_sample = -1;
+      transfer_edge = -NEVER;
+      ready_sample = -1;
+      ready_edge = -NEVER;
+      verdict = VERDICT_PENDING;
+      outcome = OUTCOME_PENDING;
+      packet = null;
+    endfunction
+
+    function string name();
+      return $sformatf("request for (%0d,%0d)", source, destination);
     endfunction
   endclass
 
@@ -114,11 +155,25 @@ module civet_xpb_tb;
   // Bench state
   int now = -NEVER;
   int cycle_count = 0;
-  bit in_reset = 0;
-  bit released = 0;
+  bit in_reset = 1;
   bit reset_request = 0;
-  int reset_steps = 0;
   int reset_hold = 8;
+
+  // Reset pin as the rising edges sample it, in absolute edge numbers
+  int edge_index = 0;
+  int sample = 0;
+  logic rst_sampled = 1'b1;
+  bit pin_low = 0;
+  bit pin_held = 0;
+  int pin_low_steps = 0;
+  bit reset_bypass = 0;
+  int entry_index = NEVER;
+  int exit_index = NEVER;
+  int reset_cycles = 0;
+
+  // Observed credit_reset transitions, as sample numbers
+  int credit_reset_rise [NUM_INPUTS];
+  int credit_reset_fall [NUM_INPUTS];
   int next_cell_id = 0;
   bit run_complete = 0;
   bit finished = 0;
@@ -128,6 +183,8 @@ module civet_xpb_tb;
   xpb_send_item sending [NUM_INPUTS];
   int send_beat [NUM_INPUTS];
   int last_send_edge [NUM_INPUTS];
+  int sender_lag [NUM_INPUTS];
+  int reset_seen [NUM_INPUTS];
 
   // Framing as the tile sees it
   bit frame_open [NUM_INPUTS];
@@ -137,8 +194,9 @@ module civet_xpb_tb;
 
   // Arbiters and read engines
   int arbiter_mode [NUM_OUTPUTS];
-  int script_input [NUM_OUTPUTS][$];
-  int script_not_before [NUM_OUTPUTS][$];
+  xpb_request script [NUM_OUTPUTS][$];
+  xpb_request watching [NUM_OUTPUTS][$];
+  xpb_request request_record [NUM_OUTPUTS];
   int arbiter_last [NUM_OUTPUTS];
   int arbiter_skip_percent = 0;
   int blind_percent = 0;
@@ -156,6 +214,7 @@ module civet_xpb_tb;
   int deliver_beat [NUM_OUTPUTS];
   int first_beat_worst = 0;
   int cells_delivered = 0;
+  int cells_cut = 0;
 
   // Workload figures
   int window_start = NEVER;
@@ -163,8 +222,14 @@ module civet_xpb_tb;
   int offered_beats = 0;
   int accepted_beats = 0;
 
+  // First access after reset
+  xpb_cell first_config;
+  xpb_request first_requests [$];
+
   // Credits seen after reset
   int reset_credit_count [NUM_QUEUES];
+  int credits_seen [NUM_QUEUES];
+  int credit_total = 0;
 
   // Clock
   initial begin
@@ -172,8 +237,8 @@ module civet_xpb_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  function automatic void fail(string message);
-    model.fail(message);
+  function automatic void fail(string message, bit quiet = 0);
+    model.fail(message, quiet);
   endfunction
 
   // Cell builders
@@ -231,9 +296,14 @@ module civet_xpb_tb;
     send_list[source].push_back(item);
   endfunction
 
+  function automatic xpb_request request_cell(int destination, int source, int not_before = -NEVER);
+    xpb_request entry = new(destination, source, not_before);
+    script[destination].push_back(entry);
+    return entry;
+  endfunction
+
   function automatic void request(int destination, int source, int not_before = -NEVER);
-    script_input[destination].push_back(source);
-    script_not_before[destination].push_back(not_before);
+    void'(request_cell(destination, source, not_before));
   endfunction
 
   // Move a handle edge of output 0 past the configuration response
@@ -341,8 +411,10 @@ module civet_xpb_tb;
       bit gap_now = 0;
       bit pool_beat = 0;
 
-      // Drop a partial cell when the tile resets
-      if (credit_reset[i] === 1'b1 && sending[i] != null) begin
+      // Drop a partial cell once the sender sees the tile reset
+      if (credit_reset[i] === 1'b1) reset_seen[i]++;
+      else reset_seen[i] = 0;
+      if (sending[i] != null && reset_seen[i] > sender_lag[i]) begin
         $display("  sender %0d drops %s at beat %0d", i, sending[i].packet.name(), send_beat[i]);
         sending[i] = null;
       end
@@ -419,10 +491,10 @@ module civet_xpb_tb;
             end
           end
           if (!valid && rng.chance(blind_percent)) valid = 1'b1;
-        end else if (arbiter_mode[j] == ARBITER_SCRIPT && script_input[j].size() > 0) begin
-          if (now >= script_not_before[j][0]) begin
+        end else if (arbiter_mode[j] == ARBITER_SCRIPT && script[j].size() > 0) begin
+          if (now >= script[j][0].not_before) begin
             valid = 1'b1;
-            choice = script_input[j][0][1:0];
+            choice = script[j][0].source[1:0];
             from_script = 1;
           end
         end
@@ -435,16 +507,19 @@ module civet_xpb_tb;
 
       // Take the request when the engine is ready
       if (active && valid && deq_ready[j] === 1'b1 && !request_pending[j]) begin
+        xpb_request entry;
+        if (from_script) entry = script[j].pop_front();
+        else entry = new(j, choice, -NEVER);
+        entry.transfer_sample = sample;
+        entry.transfer_edge = now;
+        watching[j].push_back(entry);
+        request_record[j] = entry;
         request_pending[j] = 1;
         request_input[j] = choice;
         request_transfer[j] = now;
         request_handle[j] = claim_handle(j, handle_edge(j, now));
         request_keeps[j] = 0;
         arbiter_last[j] = choice;
-        if (from_script) begin
-          void'(script_input[j].pop_front());
-          void'(script_not_before[j].pop_front());
-        end
       end
     end
   endfunction
@@ -460,6 +535,10 @@ module civet_xpb_tb;
           if (packet != null) begin
             expect_cell(j, packet);
             dequeued[q]++;
+            request_record[j].outcome = OUTCOME_CELL;
+            request_record[j].packet = packet;
+          end else begin
+            request_record[j].outcome = OUTCOME_REFUSED;
           end
           request_pending[j] = 0;
         end else begin
@@ -487,6 +566,7 @@ module civet_xpb_tb;
       end
       check_beat(j, packet, k);
       deliver_beat[j]++;
+      packet.beats_seen = deliver_beat[j];
       if (deliver_beat[j] == CELL_BEATS) begin
         packet.delivered = 1;
         cells_delivered++;
@@ -506,6 +586,8 @@ module civet_xpb_tb;
                          packet.is_config ? "configuration response" : packet.name(), delay, FIRST_BEAT_DELAY));
         end
         check_beat(j, packet, 0);
+        packet.first_beat_edge = now;
+        packet.beats_seen = 1;
         delivering[j] = packet;
         deliver_beat[j] = 1;
       end
@@ -524,6 +606,89 @@ module civet_xpb_tb;
       if (now > head.read_edge + FIRST_BEAT_DELAY + 4 * CELL_BEATS) void'(expected[j].pop_front());
     end
   endfunction
+
+  // Judge each transferred request from deq_ready and the start of cell that follows
+  function automatic void watch_requests();
+    for (int j = 0; j < NUM_OUTPUTS; j++) begin
+      for (int k = 0; k < watching[j].size(); k++) begin
+        xpb_request entry = watching[j][k];
+        if (entry.ready_sample < 0) begin
+          if (deq_ready[j] === 1'b1) begin
+            if (sample == entry.transfer_sample + 1) begin
+              fail($sformatf("deq%0d_ready did not fall after the transfer of the %s", j, entry.name()));
+            end
+            entry.ready_sample = sample;
+            entry.ready_edge = now;
+          end
+        end else if (sample == entry.ready_sample + REQUEST_SOP_DELAY) begin
+          judge_request(entry);
+          watching[j].delete(k);
+          k--;
+        end
+      end
+    end
+  endfunction
+
+  // Apply the port rule and compare it with the model's outcome
+  function automatic void judge_request(xpb_request entry);
+    int j = entry.destination;
+    bit started = out_sop[j] === 1'b1;
+    string seen = "no start of cell";
+    if (started) seen = $sformatf("start of cell, type %h", out_type[j]);
+    entry.verdict = started ? VERDICT_CELL : VERDICT_NOTHING;
+    case (entry.outcome)
+      OUTCOME_CELL: begin
+        if (entry.verdict != VERDICT_CELL) begin
+          fail($sformatf("output %0d: %s delivers %s, but the port shows %s five edges after deq%0d_ready rose",
+                         j, entry.name(), entry.packet.name(), seen, j));
+        end else if (now != entry.packet.read_edge + FIRST_BEAT_DELAY) begin
+          fail($sformatf("output %0d: %s judged at edge %0d, but %s starts at edge %0d", j, entry.name(), now,
+                         entry.packet.name(), entry.packet.read_edge + FIRST_BEAT_DELAY));
+        end
+      end
+      OUTCOME_PENDING: begin
+        fail($sformatf("output %0d: deq%0d_ready rose for the %s before its handle edge", j, j, entry.name()));
+      end
+      default: begin
+        if (entry.verdict != VERDICT_NOTHING) begin
+          fail($sformatf("output %0d: %s was %s, but the port shows %s five edges after deq%0d_ready rose", j,
+                         entry.name(), outcome_name(entry.outcome), seen, j));
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic string verdict_name(int verdict);
+    if (verdict == VERDICT_CELL) return "a cell";
+    return "nothing";
+  endfunction
+
+  function automatic string outcome_name(int outcome);
+    case (outcome)
+      OUTCOME_CELL: return "delivered";
+      OUTCOME_REFUSED: return "refused";
+      OUTCOME_CANCELLED: return "cancelled by reset";
+      OUTCOME_LOST: return "lost in reset";
+      default: return "pending";
+    endcase
+  endfunction
+
+  // Wait for the port verdict of one request and compare it with the expected one
+  task automatic expect_verdict(xpb_request entry, int verdict, string what);
+    int waited = 0;
+    while (entry.verdict == VERDICT_PENDING && waited < 400) begin
+      @(step_done);
+      waited++;
+    end
+    if (entry.verdict == VERDICT_PENDING) begin
+      fail($sformatf("%s: %s not answered after %0d cycles", what, entry.name(), waited));
+    end else if (entry.verdict != verdict) begin
+      fail($sformatf("%s: %s delivered %s, %s expected", what, entry.name(), verdict_name(entry.verdict), verdict_name(verdict)));
+    end else begin
+      $display("  %s: %s delivered %s, deq%0d_ready high at edge %0d", what, entry.name(), verdict_name(verdict),
+               entry.destination, entry.ready_edge);
+    end
+  endtask
 
   function automatic void check_beat(int j, xpb_cell packet, int k);
     logic [63:0] want = packet.is_config ? packet.response[k] : packet.data[k];
@@ -575,6 +740,8 @@ module civet_xpb_tb;
       if (credit_valid[i] === 1'b1) begin
         int q = queue_number(i, credit_queue[i]);
         if (now <= CELL_BEATS + 1) reset_credit_count[q]++;
+        credits_seen[q]++;
+        credit_total++;
         model.credit_returned(q);
       end
     end
@@ -603,6 +770,8 @@ module civet_xpb_tb;
       deliver_beat[j] = 0;
     end
     foreach (reset_credit_count[q]) reset_credit_count[q] = 0;
+    foreach (credits_seen[q]) credits_seen[q] = 0;
+    credit_total = 0;
     response_handle = -NEVER;
   endfunction
 
@@ -610,37 +779,19 @@ module civet_xpb_tb;
   function automatic void step();
     int dequeued [NUM_QUEUES];
     cycle_count++;
+    sample = edge_index + 1;
     if (cycle_count > watchdog_cycles && !finished) begin
       fail($sformatf("watchdog: run not finished after %0d cycles", watchdog_cycles));
       finish_run();
     end
+    follow_reset_pin();
+    observe_credit_reset();
 
-    // Assert reset at power-up
-    if (reset_request && (in_reset || now < 1)) begin
-      drive_senders(0);
-      drive_arbiters(0);
-      assert_reset();
-      return;
-    end
-
-    // Hold and release reset
+    // The tile enters reset at the edge just passed
+    if (!in_reset && edge_index == entry_index) enter_reset();
     if (in_reset) begin
-      reset_steps++;
-      if (released) now++;
-
-      // Judge the outputs from the second edge of reset, after the distribution register
-      if (reset_steps > 1) check_reset_values();
-
-      // The synchronizer takes two edges and the distribution register one, scan_mode bypasses the synchronizer
-      if (!released && reset_steps >= reset_hold) begin
-        rst_n = 1'b1;
-        released = 1;
-        now = scan_mode ? -1 : -3;
-      end
-      model.now = now;
-      drive_senders(now == 0);
-      drive_arbiters(0);
-      if (now == 0) in_reset = 0;
+      reset_step();
+      watch_requests();
       return;
     end
 
@@ -653,25 +804,96 @@ module civet_xpb_tb;
     model.close_edge(now - 1);
     model.take_snapshot();
     check_running();
+    watch_requests();
     drive_senders(1);
     drive_arbiters(1);
 
-    // Assert reset in traffic, so the beats just driven are sampled in reset
+    // Drop rst_n before the coming edge, while the tile and the model run on until the reset entry edge
     if (reset_request) assert_reset();
+  endfunction
+
+  // Work out the reset entry and edge 0 from the edges that sample rst_n
+  function automatic void follow_reset_pin();
+    if (rst_sampled === 1'b0 && !pin_low) begin
+      pin_low = 1;
+      reset_bypass = scan_mode;
+      entry_index = reset_entry_edge(edge_index, scan_mode);
+      exit_index = NEVER;
+      if (!in_reset) $display("  edge %0d: rst_n sampled low, reset from edge %0d", now, now + entry_index - edge_index);
+    end else if (rst_sampled === 1'b1 && pin_low) begin
+      pin_low = 0;
+      reset_bypass = scan_mode;
+      exit_index = reset_exit_edge(edge_index, scan_mode);
+    end
+    if (pin_held) begin
+      pin_low_steps++;
+      if (pin_low_steps >= reset_hold) begin
+        rst_n = 1'b1;
+        pin_held = 0;
+      end
+    end
+  endfunction
+
+  function automatic void observe_credit_reset();
+    for (int i = 0; i < NUM_INPUTS; i++) begin
+      if (credit_reset[i] === 1'b1 && credit_reset_rise[i] <= credit_reset_fall[i]) credit_reset_rise[i] = sample;
+      if (credit_reset[i] === 1'b0 && credit_reset_rise[i] > credit_reset_fall[i]) credit_reset_fall[i] = sample;
+    end
   endfunction
 
   function automatic void assert_reset();
     if (now > -CELL_BEATS) $display("  edge %0d: reset asserted", now);
     else $display("  reset asserted");
     rst_n = 1'b0;
-    in_reset = 1;
-    released = 0;
-    reset_steps = 0;
+    pin_held = 1;
+    pin_low_steps = 0;
     reset_request = 0;
-    now = -NEVER;
+  endfunction
+
+  // Settle what the reset cancels, then clear the model
+  function automatic void enter_reset();
+    $display("  edge %0d: tile in reset", now);
+    for (int j = 0; j < NUM_OUTPUTS; j++) begin
+      if (request_pending[j]) request_record[j].outcome = OUTCOME_CANCELLED;
+      foreach (watching[j][k]) begin
+        if (watching[j][k].outcome == OUTCOME_CELL) watching[j][k].outcome = OUTCOME_LOST;
+      end
+      if (delivering[j] != null) begin
+        $display("  edge %0d: output %0d cuts %s after %0d beats, dropped", now, j, delivering[j].name(), deliver_beat[j]);
+        delivering[j].cut = 1;
+        cells_cut++;
+      end
+    end
+    in_reset = 1;
+    reset_cycles = 0;
     model.reset();
     clear_bench_state();
   endfunction
+
+  // Hold the bench in reset until the step before edge 0
+  function automatic void reset_step();
+    now = (exit_index == NEVER) ? -NEVER : sample - exit_index;
+    model.now = now;
+    if (edge_index >= entry_index) begin
+      check_reset_values();
+      if (credit_reset === '1) reset_cycles++;
+    end
+    if (reset_request) assert_reset();
+    drive_senders(now == 0);
+    drive_arbiters(0);
+    if (now == 0) begin
+      in_reset = 0;
+      if (!reset_bypass && reset_cycles < RESET_HOLD_CYCLES) begin
+        fail($sformatf("credit_reset high for %0d cycles, at least %0d expected", reset_cycles, RESET_HOLD_CYCLES));
+      end
+    end
+  endfunction
+
+  // Count rising edges and sample rst_n as the synchronizer does
+  always @(posedge clk) begin
+    edge_index++;
+    rst_sampled = rst_n;
+  end
 
   // Sample and drive at the falling edge, so the bench never races the tile's rising edge
   always @(negedge clk) begin
@@ -700,7 +922,8 @@ module civet_xpb_tb;
   function automatic bit tile_quiet();
     if (!senders_idle() || model.joining.size() > 0 || model.releases.size() > 0) return 0;
     for (int j = 0; j < NUM_OUTPUTS; j++) begin
-      if (request_pending[j] || expected[j].size() > 0 || delivering[j] != null || script_input[j].size() > 0) return 0;
+      if (request_pending[j] || expected[j].size() > 0 || delivering[j] != null || script[j].size() > 0) return 0;
+      if (watching[j].size() > 0) return 0;
     end
     for (int q = 0; q < NUM_QUEUES; q++) begin
       if (!model.failed[q] && model.length[q] > 0) return 0;
@@ -777,8 +1000,7 @@ module civet_xpb_tb;
     arbiter_skip_percent = 0;
     blind_percent = 0;
     for (int j = 0; j < NUM_OUTPUTS; j++) begin
-      script_input[j].delete();
-      script_not_before[j].delete();
+      script[j].delete();
     end
     wait_quiet(3000, "drain");
   endtask
@@ -843,7 +1065,7 @@ module civet_xpb_tb;
   // Fill every address of the pool through the reserves, then empty it.
   // With no shared space left, a credit only comes back when its cell has
   // left the pool, so any count that admission loses shows as a missing credit.
-  task automatic fill_pool();
+  task automatic fill_pool(bit without_credit);
     logic [63:0] commands [CELL_BEATS];
     int saved [NUM_QUEUES];
     int open [$];
@@ -915,6 +1137,18 @@ module civet_xpb_tb;
     packet.high_bound[0] = CELL_BUDGET + READY_ADDRESSES;
     wait_delivered(packet, 300);
 
+    // Send a cell on a queue with no credit at the tile, since no shared space is left for one
+    if (without_credit) begin
+      int q = open[rng.below(open.size())];
+      int returned = credits_seen[q];
+      item = push_cell(q / 8, pool_cell(q / 8, q % 8));
+      item.without_credit = 1;
+      $display("fill: %s without credit at edge %0d", item.packet.name(), now);
+      while (send_list[q / 8].size() > 0 || sending[q / 8] != null) @(step_done);
+      wait_steps(40);
+      if (credits_seen[q] != returned) fail($sformatf("credit for (%0d,%0d) freed by a cell sent without credit", q / 8, q % 8));
+    end
+
     // Empty the pool and restore the reserves
     set_all_arbiters(ARBITER_AUTO);
     wait_quiet(3000, "fill");
@@ -931,10 +1165,10 @@ module civet_xpb_tb;
   endtask
 
   // Drain the tile, fill the whole pool once and give back what lowered reserves still owe
-  task automatic drain_and_settle();
+  task automatic drain_and_settle(bit without_credit = 0);
     drain();
     repay();
-    fill_pool();
+    fill_pool(without_credit);
     repay();
     $display("drain: done at edge %0d, %0d cells delivered, %0d requests kept", now, cells_delivered, kept_requests);
   endtask
@@ -958,7 +1192,8 @@ module civet_xpb_tb;
   function automatic void finish_run();
     if (finished) return;
     finished = 1;
-    $display("summary: test %s, %0d cycles, %0d cells delivered, %0d errors", test_name, cycle_count, cells_delivered, model.error_count);
+    $display("summary: test %s, %0d cycles, %0d cells delivered, %0d cut by reset, %0d errors", test_name, cycle_count,
+             cells_delivered, cells_cut, model.error_count);
     if (run_complete && model.error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish(0);
@@ -967,20 +1202,23 @@ module civet_xpb_tb;
   task automatic power_up();
     reset_hold = 8;
     reset_request = 1;
+    $display("reset: power-up");
     wait_edge(CELL_BEATS + 2);
     $display("reset: released, reserve credits returned by edge %0d", now);
   endtask
 
+  // Assert reset for a number of cycles and return once the tile is in reset
   task automatic reset_tile(int hold, bit bypass = 0);
     scan_mode = bypass;
     reset_hold = hold;
     reset_request = 1;
-    @(step_done);
+    do @(step_done); while (!in_reset);
   endtask
 
-  // Leave scan_mode once the synchronizer has seen two edges out of reset
+  // Leave scan_mode only once the synchronizer and hold counter would also have released the tile,
+  // because dropping it earlier hands the reset back to a hold counter that may still be counting
   task automatic leave_bypass();
-    wait_edge(2);
+    wait_edge(RESET_EXIT_EDGE - BYPASS_EXIT_EDGE);
     scan_mode = 1'b0;
   endtask
 
@@ -1061,10 +1299,39 @@ module civet_xpb_tb;
     audit();
   endtask
 
+  // Send cells on a few queues and check that every credit comes back
+  task automatic use_credits(int queues [$], int cells_per_queue, string what);
+    for (int k = 0; k < cells_per_queue; k++) begin
+      foreach (queues[n]) void'(push_cell(queues[n] / 8, pool_cell(queues[n] / 8, queues[n] % 8)));
+    end
+    wait_quiet(1000, what);
+    wait_settled(200, what);
+    foreach (queues[n]) begin
+      if (model.credits[queues[n]] != model.reserve[queues[n]]) begin
+        fail($sformatf("%s: sender holds %0d credits for (%0d,%0d), reserve %0d", what, model.credits[queues[n]],
+                       queues[n] / 8, queues[n] % 8, model.reserve[queues[n]]));
+      end
+    end
+  endtask
+
   task automatic test_reserve();
     logic [63:0] commands [CELL_BEATS];
-    watchdog_cycles = 3400 + FILL_CYCLES;
+    int low [$];
+    watchdog_cycles = 4400 + FILL_CYCLES;
     power_up();
+
+    // Refuse reserves below two and accept two
+    $display("reserve: writes of 0 and 1 at edge %0d", now);
+    low = '{queue_number(2, 3), queue_number(1, 6), queue_number(0, 7)};
+    clear_commands(commands);
+    commands[0] = write_command(REG_RESERVE + 8'(low[0]), 0);
+    commands[1] = write_command(REG_RESERVE + 8'(low[0]), 1);
+    commands[2] = read_command(REG_RESERVE + 8'(low[0]));
+    commands[3] = write_command(REG_RESERVE + 8'(low[1]), 1);
+    commands[4] = write_command(REG_RESERVE + 8'(low[2]), 2);
+    commands[5] = read_command(REG_RESERVE_SUM);
+    configure(commands, 0);
+    use_credits(low, 4, "refused reserve");
 
     // Raise the reserves of the queues to outputs 0 to 3
     clear_commands(commands);
@@ -1074,6 +1341,16 @@ module civet_xpb_tb;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       if (q % 8 < 4 && model.credits[q] != 8) fail($sformatf("raised reserve of (%0d,%0d) gave %0d credits", q / 8, q % 8, model.credits[q]));
     end
+
+    // Refuse low writes on raised reserves, which would take back six or seven credits
+    low = '{queue_number(2, 3), queue_number(3, 0)};
+    clear_commands(commands);
+    commands[0] = write_command(REG_RESERVE + 8'(low[0]), 1);
+    commands[1] = write_command(REG_RESERVE + 8'(low[1]), 0);
+    commands[2] = read_command(REG_RESERVE + 8'(low[0]));
+    commands[3] = read_command(REG_RESERVE + 8'(low[1]));
+    configure(commands, 0);
+    use_credits(low, 10, "refused lowering");
 
     // Fill the pool through outputs 4 to 7
     for (int j = 4; j < NUM_OUTPUTS; j++) arbiter_mode[j] = ARBITER_BLOCKED;
@@ -1233,13 +1510,26 @@ module civet_xpb_tb;
     audit();
   endtask
 
+  // Destinations that keep every output busy and avoid queues (0,0) and (3,6)
+  function automatic int healthy_destination(int source, int index);
+    return (2 * source + 1 + index % 2 + 4 * ((index / 2) % 2)) % NUM_OUTPUTS;
+  endfunction
+
   task automatic test_ecc();
     logic [63:0] commands [CELL_BEATS];
     xpb_cell cells [$];
+    xpb_cell packet;
+    xpb_send_item item;
+    xpb_request answers [$];
     int corrected = queue_number(1, 2);
     int forwarded = queue_number(0, 5);
     int failing = queue_number(3, 6);
-    watchdog_cycles = 3000 + FILL_CYCLES;
+    int blocked = queue_number(0, 0);
+    int outstanding;
+    int returned;
+    int baseline;
+    int start;
+    watchdog_cycles = 5000 + FILL_CYCLES;
     power_up();
     arbiter_mode[2] = ARBITER_SCRIPT;
     arbiter_mode[5] = ARBITER_SCRIPT;
@@ -1299,9 +1589,12 @@ module civet_xpb_tb;
     void'(push_cell(3, cells[$]));
     wait_joined(failing, 3, 200);
     wait_steps(20);
-    for (int k = 0; k < 3; k++) request(6, 3);
+    for (int k = 0; k < 3; k++) answers.push_back(request_cell(6, 3));
     wait_delivered(cells[0], 200);
-    wait_steps(60);
+    expect_verdict(answers[0], VERDICT_CELL, "ecc");
+    expect_verdict(answers[1], VERDICT_NOTHING, "failed queue");
+    expect_verdict(answers[2], VERDICT_NOTHING, "failed queue");
+    wait_steps(20);
     if (!model.failed[failing]) fail("model did not fail queue (3,6)");
     clear_commands(commands);
     commands[0] = read_command(REG_FAILED_QUEUES);
@@ -1316,19 +1609,120 @@ module civet_xpb_tb;
 
     // A cell for the failed queue is dropped and keeps its credit
     void'(push_cell(3, pool_cell(3, 6)));
-    request(6, 3);
-    wait_steps(80);
+    answers.delete();
+    answers.push_back(request_cell(6, 3));
+    expect_verdict(answers[0], VERDICT_NOTHING, "failed queue");
+    wait_steps(40);
+
+    // Fail queue (0,0) while it holds three cells
+    $display("ecc: failing queue (0,0) from edge %0d", now);
+    arbiter_mode[0] = ARBITER_SCRIPT;
+    cells.delete();
+    for (int k = 0; k < 2; k++) begin
+      cells.push_back(pool_cell(0, 0));
+      void'(push_cell(0, cells[$]));
+    end
+    wait_joined(blocked, 2, 200);
+    clear_commands(commands);
+    commands[0] = write_command(REG_ECC_INJECT, 2);
+    configure(commands, 0);
+    cells.push_back(pool_cell(0, 0));
+    void'(push_cell(0, cells[$]));
+    wait_joined(blocked, 3, 200);
+    wait_steps(20);
+    answers.delete();
+    for (int k = 0; k < 2; k++) answers.push_back(request_cell(0, 0));
+    wait_delivered(cells[0], 200);
+    expect_verdict(answers[0], VERDICT_CELL, "ecc");
+    expect_verdict(answers[1], VERDICT_NOTHING, "failed queue");
+    if (!model.failed[blocked]) fail("model did not fail queue (0,0)");
+
+    // Restart the pool high water with the failed queues holding their cells
+    outstanding = model.credits[blocked];
+    returned = credits_seen[blocked];
+    clear_commands(commands);
+    commands[0] = write_command(REG_POOL_HIGH_WATER, 0);
+    commands[1] = read_command(REG_FAILED_QUEUES);
+    configure(commands, 0);
+    baseline = model.cells_in_pool() + READY_ADDRESSES;
+    $display("ecc: %0d credits outstanding for failed (0,0), pool high water restarts at %0d", outstanding, baseline);
+    if (outstanding == 0) fail("no credit outstanding for (0,0) after it failed, so no cell can test the drop");
+
+    // Spend every held credit on the failed queue
+    for (int k = 0; k < outstanding; k++) void'(push_cell(0, pool_cell(0, 0)));
+    while (send_list[0].size() > 0 || sending[0] != null) @(step_done);
+    wait_steps(100);
+    if (credits_seen[blocked] != returned) begin
+      fail($sformatf("%0d credits for failed queue (0,0) returned", credits_seen[blocked] - returned));
+    end
+
+    // Bound the high water by the credits that were outstanding
+    clear_commands(commands);
+    commands[0] = read_command(REG_POOL_HIGH_WATER);
+    commands[1] = read_command(REG_PROTOCOL_ERRORS);
+    commands[2] = read_command(REG_FAILED_QUEUES);
+    commands[3] = read_command(REG_REFUSED_DEQUEUES);
+    packet = config_cell(commands, 0);
+    item = new(ITEM_CELL);
+    item.packet = packet;
+    send_list[0].push_front(item);
+    while (packet.read_edge == 0) @(step_done);
+    packet.low_bound[0] = baseline;
+    packet.high_bound[0] = baseline + outstanding;
+    wait_delivered(packet, 300);
+    answers.delete();
+    answers.push_back(request_cell(0, 0));
+    expect_verdict(answers[0], VERDICT_NOTHING, "failed queue");
+
+    // Run the healthy queues at full rate beside the failed ones
+    set_all_arbiters(ARBITER_AUTO);
+    start = next_edge_with_phase(now + 4, 0);
+    for (int k = 0; k < 12; k++) begin
+      for (int i = 0; i < NUM_INPUTS; i++) begin
+        void'(push_cell(i, pool_cell(i, healthy_destination(i, k)), (k == 0) ? start : -NEVER));
+      end
+    end
+    offered_beats = 0;
+    accepted_beats = 0;
+    window_start = start + 2 * CELL_BEATS;
+    window_end = start + 10 * CELL_BEATS;
+    $display("ecc: full rate on the healthy queues from edge %0d, measured from %0d to %0d", start, window_start, window_end);
+    wait_edge(window_end + 1);
+    $display("ecc: %0d of %0d offered beats accepted", accepted_beats, offered_beats);
+    if (offered_beats == 0 || accepted_beats != offered_beats) fail("healthy queues lost throughput beside the failed queues");
+    window_start = NEVER;
+    window_end = NEVER;
 
     // Keep the rest of the tile running
     $display("ecc: traffic on the other queues from edge %0d", now);
-    set_all_arbiters(ARBITER_AUTO);
     for (int k = 0; k < 16; k++) begin
       for (int i = 0; i < NUM_INPUTS; i++) begin
         int destination = (k * 5 + i * 3) % 8;
-        if (queue_number(i, destination) == failing) destination = (destination + 1) % 8;
+        if (queue_number(i, destination) == failing || queue_number(i, destination) == blocked) destination = (destination + 1) % 8;
         void'(push_cell(i, pool_cell(i, destination)));
       end
     end
+    wait_quiet(2000, "failed queues");
+
+    // Reset, after which queue (0,0) carries cells again
+    $display("ecc: reset clears the failed queues at edge %0d", now);
+    reset_tile(8);
+    wait_edge(CELL_BEATS + 2);
+    arbiter_mode[0] = ARBITER_SCRIPT;
+    cells.delete();
+    answers.delete();
+    for (int k = 0; k < 3; k++) begin
+      cells.push_back(pool_cell(0, 0));
+      void'(push_cell(0, cells[$]));
+    end
+    wait_joined(blocked, 3, 200);
+    for (int k = 0; k < 3; k++) answers.push_back(request_cell(0, 0));
+    foreach (cells[k]) wait_delivered(cells[k], 200);
+    foreach (answers[k]) expect_verdict(answers[k], VERDICT_CELL, "after reset");
+    clear_commands(commands);
+    commands[0] = read_command(REG_FAILED_QUEUES);
+    commands[1] = read_command(REG_ECC_UNCORRECTABLE);
+    configure(commands, 0);
     drain_and_settle();
     audit();
   endtask
@@ -1518,7 +1912,7 @@ module civet_xpb_tb;
     void'(push_cell(1, packet));
     wait_quiet(600, "framing errors");
 
-    // Send a cell on a queue without credit
+    // A refused reserve of 0 keeps the queue's credits
     clear_commands(commands);
     commands[0] = write_command(REG_RESERVE + 8'(queue_number(3, 5)), 0);
     configure(commands, 0);
@@ -1526,10 +1920,7 @@ module civet_xpb_tb;
     void'(push_cell(3, pool_cell(3, 5)));
     wait_quiet(300, "reserve zero");
     wait_steps(20);
-    if (model.credits[queue_number(3, 5)] != 0) fail("credits returned on a queue with reserve 0");
-    item = push_cell(3, pool_cell(3, 5));
-    item.without_credit = 1;
-    wait_quiet(300, "cell without credit");
+    if (model.credits[queue_number(3, 5)] != RESERVE_DEFAULT) fail("refused reserve of 0 took credits back");
     commands[0] = write_command(REG_RESERVE + 8'(queue_number(3, 5)), 2);
     configure(commands, 0);
     wait_steps(20);
@@ -1550,7 +1941,7 @@ module civet_xpb_tb;
     configure(commands, 0);
     drain();
     abort_every_input();
-    drain_and_settle();
+    drain_and_settle(1);
     audit();
   endtask
 
@@ -1579,7 +1970,7 @@ module civet_xpb_tb;
 
         // Empty the queue
         while (!packet.delivered) begin
-          if (!request_pending[destination] && script_input[destination].size() == 0
+          if (!request_pending[destination] && script[destination].size() == 0
               && model.available_at(q, now + 2 * CELL_BEATS) > 0) begin
             request(destination, source);
           end
@@ -1614,22 +2005,78 @@ module civet_xpb_tb;
     wait_quiet(2000, "deep queues");
   endtask
 
+  // Send one cell per rotation through a queue whose enqueue and dequeue share an edge
+  task automatic stream_queue(int source, int destination, int count);
+    int q = queue_number(source, destination);
+    xpb_cell cells [$];
+    xpb_request answers [$];
+    int start = now + 8;
+    int first_join = write_edge(source, start) + CELL_BEATS;
+    int last_join = first_join + (count - 1) * CELL_BEATS;
+    int waited = 0;
+
+    if (phase_of(first_join) != output_dequeue_phase(destination)) begin
+      fail($sformatf("queue (%0d,%0d) does not enqueue at its dequeue phase", source, destination));
+    end
+    $display("queue: %0d cells through (%0d,%0d), first join and refused dequeue at edge %0d", count, source,
+             destination, first_join);
+    for (int k = 0; k < count; k++) begin
+      cells.push_back(pool_cell(source, destination));
+      void'(push_cell(source, cells[$], (k == 0) ? start : -NEVER));
+    end
+    answers.push_back(request_cell(destination, source, first_join - 3));
+    for (int k = 0; k <= count; k++) answers.push_back(request_cell(destination, source));
+
+    // Hold the length at one through every shared edge
+    while (answers[$].verdict == VERDICT_PENDING && waited < (count + 4) * CELL_BEATS) begin
+      @(step_done);
+      waited++;
+      if (now > first_join && now <= last_join + CELL_BEATS && model.length[q] != 1) begin
+        fail($sformatf("queue (%0d,%0d) holds %0d cells after edge %0d, one expected", source, destination,
+                       model.length[q], now - 1));
+      end
+    end
+
+    // Check each cell once, in order, one rotation apart, dequeued at the next cell's join edge
+    expect_verdict(answers[0], VERDICT_NOTHING, "first shared edge");
+    foreach (cells[k]) begin
+      wait_delivered(cells[k], 100);
+      expect_verdict(answers[k + 1], VERDICT_CELL, "shared edge");
+      if (answers[k + 1].packet != cells[k]) begin
+        fail($sformatf("request %0d on (%0d,%0d) took the wrong cell", k + 1, source, destination));
+      end
+      if (cells[k].read_edge != first_join + (k + 1) * CELL_BEATS + READ_LEAD) begin
+        fail($sformatf("%s read from edge %0d, expected %0d", cells[k].name(), cells[k].read_edge,
+                       first_join + (k + 1) * CELL_BEATS + READ_LEAD));
+      end
+      if (k > 0 && cells[k].first_beat_edge != cells[k - 1].first_beat_edge + CELL_BEATS) begin
+        fail($sformatf("%s starts at edge %0d, one rotation after %s expected", cells[k].name(),
+                       cells[k].first_beat_edge, cells[k - 1].name()));
+      end
+    end
+    expect_verdict(answers[count + 1], VERDICT_NOTHING, "drained queue");
+    if (model.length[q] != 0) fail($sformatf("queue (%0d,%0d) not drained", source, destination));
+  endtask
+
   task automatic test_queue();
     logic [63:0] commands [CELL_BEATS];
     xpb_cell cells [$];
+    xpb_request answers [$];
     int queues [$];
     int values [$];
     int start;
     int join_edge_number;
+    int kept_before;
     watchdog_cycles = 15000 + FILL_CYCLES;
     power_up();
     for (int j = 0; j < NUM_OUTPUTS; j++) arbiter_mode[j] = ARBITER_SCRIPT;
 
     // Dequeue empty queues
-    request(5, 2);
-    request(7, 0);
-    request(0, 3, now + 5);
-    wait_steps(40);
+    answers.push_back(request_cell(5, 2));
+    answers.push_back(request_cell(7, 0));
+    answers.push_back(request_cell(0, 3, now + 5));
+    foreach (answers[k]) expect_verdict(answers[k], VERDICT_NOTHING, "empty queue");
+    wait_steps(20);
 
     // Enqueue onto an empty queue at the dequeue edge
     start = now + 8;
@@ -1664,6 +2111,16 @@ module civet_xpb_tb;
     request(7, 3);
     request(7, 3);
     wait_delivered(cells[$], 200);
+    wait_quiet(200, "one-cell queues");
+
+    // Keep one-cell queues at full rate, with the enqueue and dequeue at one edge in every rotation
+    kept_before = kept_requests;
+    fork
+      stream_queue(1, 1, 42);
+      stream_queue(2, 4, 42);
+      stream_queue(3, 7, 42);
+    join
+    if (kept_requests != kept_before) fail("a request on a one-cell queue was kept for the next rotation");
 
     // Back-to-back requests on one queue under link bank 0 writes
     for (int j = 0; j < 3; j++) arbiter_mode[j] = ARBITER_AUTO;
@@ -1737,13 +2194,157 @@ module civet_xpb_tb;
     end
   endtask
 
-  task automatic test_reset();
+  // Send a configuration cell at edge 0 and requests at edge 1
+  task automatic queue_first_access();
     logic [63:0] commands [CELL_BEATS];
-    watchdog_cycles = 3600 + FILL_CYCLES;
+    clear_commands(commands);
+    for (int k = 0; k <= 8; k++) commands[k] = read_command(8'(k));
+    commands[9] = read_command(REG_RESERVE + 8'd7);
+    commands[10] = read_command(REG_HIGH_WATER + 8'd7);
+    first_config = config_cell(commands, 0);
+    void'(push_cell(0, first_config, 0));
+    for (int j = 0; j < NUM_OUTPUTS; j++) arbiter_mode[j] = ARBITER_SCRIPT;
+    first_requests.delete();
+    first_requests.push_back(request_cell(7, 0, 1));
+    first_requests.push_back(request_cell(3, 1, 1));
+
+    // Send a second configuration cell once the first has run, before its response
+    void'(push_cell(0, config_cell(commands, 0), 2 * CELL_BEATS));
+  endtask
+
+  task automatic check_first_access();
+    wait_delivered(first_config, 400);
+    foreach (first_requests[k]) begin
+      expect_verdict(first_requests[k], VERDICT_NOTHING, "first access");
+      if (first_requests[k].transfer_edge != 1) begin
+        fail($sformatf("%s transferred at edge %0d, edge 1 expected", first_requests[k].name(), first_requests[k].transfer_edge));
+      end
+    end
+  endtask
+
+  // Reset with a pulse on rst_n that one rising edge samples, in traffic
+  task automatic pulse_reset();
+    int automatic_outputs [5] = '{0, 2, 3, 4, 5};
+    xpb_request cut_request;
+    xpb_request lost_request;
+    xpb_request held_request;
+    xpb_send_item item;
+    int pulse;
+    int pulse_sample;
+    int entry;
+    int cut_handle;
+    int rise_before;
+
+    $display("reset: pulse on rst_n around one rising edge, in traffic");
+    random_traffic(120, 0, 0);
+    for (int i = 1; i < NUM_INPUTS; i++) cancel_pending(i);
+    arbiter_mode[1] = ARBITER_SCRIPT;
+    arbiter_mode[6] = ARBITER_SCRIPT;
+    arbiter_mode[7] = ARBITER_SCRIPT;
+
+    // Keep input 0 busy and give each scripted output a cell
+    for (int k = 0; k < 12; k++) void'(push_cell(0, pool_cell(0, automatic_outputs[k % 5])));
+    void'(push_cell(3, pool_cell(3, 6)));
+    void'(push_cell(3, pool_cell(3, 1)));
+    void'(push_cell(3, pool_cell(3, 7)));
+    wait_joined(queue_number(3, 6), 1, 200);
+    wait_joined(queue_number(3, 1), 1, 200);
+    wait_joined(queue_number(3, 7), 1, 200);
+
+    // Place the pulse so that output 6 is handled 12 edges before the reset entry and shows seven beats,
+    // output 1 is handled 5 edges before it with its first beat due in reset, and output 7 only 3 edges after it
+    pulse = next_edge_with_phase(now + 48, phase_of(output_dequeue_phase(6) + 12 - RESET_ENTRY_EDGE + 1));
+    entry = pulse + RESET_ENTRY_EDGE - 1;
+    cut_handle = entry - 12;
+    cut_request = request_cell(6, 3, cut_handle - 4);
+    lost_request = request_cell(1, 3, entry - 8);
+    held_request = request_cell(7, 3, entry - 6);
+    $display("reset: pulse sampled at edge %0d, reset from edge %0d, output 6 cell due at edge %0d", pulse, entry,
+             cut_handle + READ_LEAD + FIRST_BEAT_DELAY);
+
+    // Start cells that the senders carry on into the reset
+    void'(push_cell(1, pool_cell(1, 4), pulse - 2));
+    void'(push_cell(2, pool_cell(2, 5), pulse - 9));
+    sender_lag[1] = CELL_BEATS;
+    sender_lag[2] = LINK_ROUND_TRIP - 1;
+
+    // Drop rst_n a quarter cycle before the edge and raise it a quarter cycle after
+    while (now < pulse) @(step_done);
+    if (last_send_edge[1] != pulse - 2 || last_send_edge[2] != pulse - 9) fail("senders did not start on the planned edges");
+    pulse_sample = sample;
+    #(period_ns / 4.0) rst_n = 1'b0;
+    #(period_ns / 2.0) rst_n = 1'b1;
+    while (!in_reset) @(step_done);
+    for (int i = 0; i < NUM_INPUTS; i++) cancel_pending(i);
+    queue_first_access();
+
+    // Send a new cell with a credit held from before the reset, as a sender that has not yet seen credit_reset
+    while (sample < pulse_sample + 7) @(step_done);
+    item = new(ITEM_CELL);
+    item.packet = pool_cell(2, 5);
+    item.without_credit = 1;
+    send_list[2].push_front(item);
+    wait_edge(CELL_BEATS + 2);
+    sender_lag[1] = 0;
+    sender_lag[2] = 0;
+
+    // Check the edges at which the ports entered and left reset
+    for (int i = 0; i < NUM_INPUTS; i++) begin
+      if (credit_reset_rise[i] != pulse_sample + RESET_ENTRY_EDGE) begin
+        fail($sformatf("credit%0d_reset rose %0d edges after the pulse, %0d expected", i,
+                       credit_reset_rise[i] - 1 - pulse_sample, RESET_ENTRY_EDGE - 1));
+      end
+      if (credit_reset_fall[i] != pulse_sample + RESET_EXIT_EDGE + 1) begin
+        fail($sformatf("credit%0d_reset fell after the %0dth rising edge after rst_n rose, the %0dth expected", i,
+                       credit_reset_fall[i] - 1 - pulse_sample, RESET_EXIT_EDGE));
+      end
+      if (credit_reset_fall[i] - credit_reset_rise[i] < RESET_HOLD_CYCLES) begin
+        fail($sformatf("credit%0d_reset high for %0d cycles", i, credit_reset_fall[i] - credit_reset_rise[i]));
+      end
+    end
+
+    // Check the cell cut on output 6 and the requests that the reset answered
+    expect_verdict(cut_request, VERDICT_CELL, "cut cell");
+    if (cut_request.packet == null) begin
+      fail("output 6 took no cell before the reset");
+    end else if (!cut_request.packet.cut || cut_request.packet.delivered
+                 || cut_request.packet.beats_seen != entry - cut_handle - READ_LEAD - FIRST_BEAT_DELAY + 1) begin
+      fail($sformatf("%s on output 6 showed %0d beats before the reset, %0d expected and dropped", cut_request.packet.name(),
+                     cut_request.packet.beats_seen, entry - cut_handle - READ_LEAD - FIRST_BEAT_DELAY + 1));
+    end
+    expect_verdict(lost_request, VERDICT_NOTHING, "lost in reset");
+    expect_verdict(held_request, VERDICT_NOTHING, "held in reset");
+    check_first_access();
+
+    // Expect the reserves and nothing more for the cells in flight
+    wait_edge(4 * CELL_BEATS);
+    if (credit_total != NUM_QUEUES * RESERVE_DEFAULT) begin
+      fail($sformatf("%0d credits returned after the reset, %0d expected", credit_total, NUM_QUEUES * RESERVE_DEFAULT));
+    end
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (model.credits[q] != RESERVE_DEFAULT) fail($sformatf("sender holds %0d credits for (%0d,%0d) after the reset", model.credits[q], q / 8, q % 8));
+    end
+    set_all_arbiters(ARBITER_AUTO);
+
+    // Ignore a glitch that no rising edge samples
+    random_traffic(60, 0, 0);
+    $display("reset: glitch on rst_n between rising edges at edge %0d", now);
+    rise_before = credit_reset_rise[0];
+    @(step_done);
+    #(period_ns / 10.0) rst_n = 1'b0;
+    #(period_ns / 5.0) rst_n = 1'b1;
+    random_traffic(60, 0, 0);
+    if (in_reset || credit_reset_rise[0] != rise_before) fail("a glitch between rising edges reset the tile");
+  endtask
+
+  task automatic test_reset();
+    watchdog_cycles = 5000 + FILL_CYCLES;
     power_up();
     arbiter_skip_percent = 20;
 
     for (int round = 0; round < 3; round++) begin
+      logic [63:0] commands [CELL_BEATS];
+
       // Run traffic and stop it in the middle of cells
       random_traffic(150 + 37 * round, 0, 0);
       if (round == 0) begin
@@ -1757,24 +2358,13 @@ module civet_xpb_tb;
       // The last round resets with scan_mode high, so rst_n acts directly
       if (round == 2) $display("reset: scan_mode high, synchronizer bypassed");
       reset_tile(3 + 2 * round, round == 2);
-
-      // Configuration cell at edge 0 and requests at edge 1
-      clear_commands(commands);
-      for (int k = 0; k <= 8; k++) commands[k] = read_command(8'(k));
-      commands[9] = read_command(REG_RESERVE + 8'd7);
-      commands[10] = read_command(REG_HIGH_WATER + 8'd7);
-      void'(push_cell(0, config_cell(commands, 0), 0));
-      for (int j = 0; j < NUM_OUTPUTS; j++) arbiter_mode[j] = ARBITER_SCRIPT;
-      request(7, 0, 1);
-      request(3, 1, 1);
-
-      // Send a second configuration cell once the first has run, before its response
-      void'(push_cell(0, config_cell(commands, 0), 2 * CELL_BEATS));
+      queue_first_access();
       if (round == 2) leave_bypass();
       wait_edge(CELL_BEATS + 2);
-      wait_steps(40);
+      check_first_access();
       set_all_arbiters(ARBITER_AUTO);
     end
+    pulse_reset();
     random_traffic(200, 5, 0);
     drain_and_settle();
     audit();
@@ -1832,12 +2422,18 @@ module civet_xpb_tb;
       sending[i] = null;
       send_beat[i] = 0;
       last_send_edge[i] = 0;
+      sender_lag[i] = 0;
+      reset_seen[i] = 0;
+      credit_reset_rise[i] = -1;
+      credit_reset_fall[i] = -1;
     end
     for (int j = 0; j < NUM_OUTPUTS; j++) begin
       deq_queue[j] = '0;
       arbiter_mode[j] = ARBITER_AUTO;
       arbiter_last[j] = j % NUM_INPUTS;
       request_keeps[j] = 0;
+      // Clear request_record here too, because Verilator otherwise localizes it to the negedge process and loses it
+      request_record[j] = null;
     end
     $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
 

@@ -4,7 +4,6 @@
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${1:-/var/cache/civet_xpb_build/tb}
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 runs=(
   "+test=workload"
   "+test=hotspot"
@@ -29,7 +28,9 @@ for file in rtl/*.sv; do
     *) sources+=("$file") ;;
   esac
 done
-sources+=(tb/models/*.sv "$cells" model/xpb_model.sv tb/civet_xpb_tb.sv)
+# The RTL's kit cells come from tb/models: the kit's own models are built on UDPs, which
+# Verilator evaluates at once, so a flip-flop chain would shift two stages in one edge.
+sources+=(tb/models/*.sv tb/models/*.v model/xpb_model.sv tb/civet_xpb_tb.sv)
 
 # Build the bench
 mkdir -p "$build"
@@ -43,6 +44,7 @@ fi
 
 # Run every entry from the project root
 failed=0
+total=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log="$build/run.$name.log"
@@ -50,6 +52,7 @@ for run in "${runs[@]}"; do
   timeout 120 "$build/obj/Vcivet_xpb_tb" $run +period_ns=1 > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
   [ -z "$verdict" ] && verdict="no verdict (exit $code)"
   errors=$(grep -c "^ERROR" "$log")
@@ -57,5 +60,6 @@ for run in "${runs[@]}"; do
   grep "^FIGURE" "$log" | sed 's/^/    /'
   [ "$verdict" = "BENCH PASS" ] || failed=$((failed + 1))
 done
+printf "%d runs in %.1f s\n" "${#runs[@]}" "$total"
 echo "$failed of ${#runs[@]} runs failed"
 [ "$failed" -eq 0 ]

@@ -135,7 +135,7 @@ module civet_xpb_xcheck_tb;
       deq_queue[output_index] = '0;
     end
     // Start checking after the fourth rising edge of reset
-    // The synchronizer, the distribution register and the units' own registers each take one edge.
+    // The two synchronizer stages, the distribution register and the units' registers take one edge each.
     $display("xcheck: reset asserted");
     repeat (4) @(negedge clk);
     checking = 1'b1;
