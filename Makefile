@@ -131,7 +131,7 @@ model:
 # Checks
 # The sign-off corners read the graded Liberty, so the grade comes first
 test: $(KIT_DIR)/manifest.sha256
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS)
 
 # Mutants and coverage in a folder of their own
 mutants: $(KIT_DIR)/manifest.sha256

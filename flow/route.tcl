@@ -32,17 +32,18 @@ dict for {net entry} [clock_nets] {
 puts "Routing: signals on M2-M7, $trunk_count clock trunk nets on ${clock_trunk_bottom_layer}-${clock_trunk_top_layer}"
 
 # Reserve routing room by layer
-# M2 and M3 serve the cells' pins, so they keep a third and a quarter of their tracks for
-# access. The horizontal layers carry the write broadcast and the crossbar along the strip, and
-# all of them cross the centre, where the link banks block M2 to M4 over the macro row height.
-# There the first trial (R07, 0.5 to 0.15) overflowed by 772 over x = 220 to 280 um, mostly on
-# M6 and M4, so M4 to M7 give up only what the power straps and vias take.
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.1
-set_global_routing_layer_adjustment M5 0.1
-set_global_routing_layer_adjustment M6 0.05
-set_global_routing_layer_adjustment M7 0.05
+# M2 and M3 serve the cells' pins, so they keep a quarter and a sixth of their tracks for access.
+# The horizontal layers carry the write broadcast and the crossbar along the strip, and all of
+# them cross the centre, where the link banks block M2 to M4 over the macro row height. With
+# reductions of 0.5 to 0.15 the trial on the placement alone overflowed there (R07), and with
+# 0.35 to 0.05 the built tree and its hold buffers still overflowed after 44 extra rounds (R12),
+# so M4 to M7 give up only what the power straps and vias take.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4 0.0
+set_global_routing_layer_adjustment M5 0.0
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M7 0.0
 
 # Route globally
 # Overflow stops the run here, before detailed routing, with the congestion report written.
