@@ -76,11 +76,16 @@ foreach net [$block getNets] {
 }
 
 # Repair on the extracted wires
+# The router's layers and reductions are those of the routing stage.
+set_routing_layers -signal M2-M7 -clock ${clock_trunk_bottom_layer}-${clock_trunk_top_layer}
+foreach {layer reduction} {M2 0.25 M3 0.15 M4 0.0 M5 0.0 M6 0.0 M7 0.0} {
+  set_global_routing_layer_adjustment $layer $reduction
+}
 remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -max_utilization 75
-repair_timing -hold -hold_margin 10 -max_utilization 75
+repair_timing -hold -hold_margin 5 -max_utilization 75
 detailed_placement
 
 # Drop the wires of every changed net
@@ -105,6 +110,8 @@ global_route -end_incremental -congestion_report_file $report_dir/7_eco_congesti
 set drc_report $report_dir/7_eco_drc.rpt
 detailed_route \
   -output_drc $drc_report \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
   -verbose 1
 filler_placement [fill_masters]
 global_connect

@@ -57,18 +57,12 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $cong
 }
 puts "Routing: global routing has no overflow"
 
-# Repair slew, capacitance and timing on global-route parasitics
+# Report timing on global-route parasitics
+# Timing is repaired once, in the ECO stage, on extracted wires. Repair at this point took over
+# half an hour on the tile without finishing its setup pass (R12), and global-route estimates
+# read slower than the extracted wires.
 estimate_parasitics -global_routing
 puts [format "Routing: after global routing, worst setup slack %.1f ps, worst hold slack %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -max_utilization 70
-repair_timing -hold -hold_margin 5 -max_utilization 70
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
-estimate_parasitics -global_routing
-puts [format "Routing: after repair, worst setup slack %.1f ps, worst hold slack %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Save the globally routed database

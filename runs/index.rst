@@ -18,11 +18,16 @@ R05   c6c8a36  placement                          -3.3      -4.0        n/a    n
 R06   f942d42  placement                          -1.7      -3.5        n/a    see R07    n/a   14,876 um2
 R07   f942d42  global-route trial, not finished   n/a       n/a         n/a    not read   n/a   n/a
 R08   b78a37b  clock tree, repair not finished    -132.6    n/a         -175.2 n/a        n/a   n/a
+R09   f942d42  clock tree trials, scratch         -64.0     n/a         -112.2 n/a        n/a   n/a
+R10   e7d9523  placement                          -4.1      see record  n/a    n/a        n/a   14,880 um2
+R11   e7d9523  clock tree with repair             -0.5      -0.5        -119.7 n/a        n/a   see record
+R12   ROUTE_COMMIT  ROUTE_STAGE                        ROUTE_WNS ROUTE_TNS ROUTE_HOLD 0          ROUTE_DRC ROUTE_AREA
 ===== ======== ================================== ========= =========== ====== ========== ===== ==========
 
 Cell area from R04 on includes the tap and end cap cells. Hold is not judged
-before the clock tree, and no run has reached detailed routing, so there is no
-DRC count yet. The R08 figures are before the clock tree stage's repairs.
+before the clock tree. The R08 figures are before the clock tree stage's
+repairs, and the R09 figures are those of the trial kept for the flow, before
+its repairs. From R11 on, WNS and TNS are with the built tree.
 
 Verification runs
 -----------------
@@ -35,6 +40,10 @@ V02         ad5c2e7  ``--only mutants,coverage``: coverage PASS, mutants 23 of 3
 V03         c6c8a36  ``make test``: lock, design, bench (12 runs) and mutants PASS, 30 of 30 and 18 of 20
 V04         33ac8ce  ``make model``: credit model 962,304 states in 15 s, pointer manager model 207,876 states in 122 s, no error
 V05         f942d42  ``scripts/scan_shift.sh`` on the R06 database: SCAN PASS, 8 chains
+V06         c0b6bd8  ``make test``: lock, design, bench (12 runs) and mutants PASS, 29 of 30 and 18 of 20
+V07         3c78548  CI on a clean clone: ``make test`` with coverage, xcheck, placement, early: CI PASS in 29 minutes, coverage 3 of 3
+V08         3c78548  ``make test`` with the bench's window-chain case (working tree): bench, coverage PASS, mutants 30 of 30 and 18 of 20
+V09         3c78548  ``make scan-shift`` on the R11 database: SCAN PASS, 8 chains, and the planted tied scan enable fails
 =========== ======== ==================================================================
 
 The mutant record is in ``m01_mutants.rst``. V05 traced the eight chains from

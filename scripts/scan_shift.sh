@@ -19,8 +19,10 @@ if [ "$(echo "$lengths" | grep -c chain)" != 8 ]; then
 fi
 echo "scan: lengths" $lengths
 
-# Rename the scan enable buffers, whose instance and net names are alike in older databases
-sed -i -E 's/^( +[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+) (scan_enable_[0-9]+_[0-9]+) \(/\1 \2_buffer (/' "$build/netlist.v"
+# Rename the cells with plain names
+# Verilator rejects an instance named like a net, which the flow's scan enable buffers and clock
+# tree taps are, so every plain instance name gets a suffix.
+sed -i -E 's/^( +[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+) ([A-Za-z0-9_]+) \(/\1 \2_cell (/' "$build/netlist.v"
 
 # Model the cells from the graded Liberty
 # Clock gates and latches have no Liberty function that Yosys reads, so the project's own

@@ -1858,9 +1858,32 @@ module civet_xpb_tb;
     end
   endfunction
 
+  // Supersede a chain inside one write window on each queue of one input
+  // Cells first sampled from edge W - 18 to W - 3 share the slot written from edge W,
+  // so every superseded cell of the chain owes its leave to that one slot.
+  task automatic window_chains(int source);
+    for (int destination = 0; destination < NUM_OUTPUTS; destination++) begin
+      int length = model.reserve[queue_number(source, destination)];
+      int start = next_edge_with_phase(now + 4, phase_of(input_bank0_phase(source) - WRITE_DELAY - CELL_BEATS + 1));
+      xpb_send_item item;
+      for (int k = 0; k < length; k++) begin
+        item = push_cell(source, pool_cell(source, destination), (k == 0) ? start : -NEVER);
+        if (k < length - 1) item.early_sop_at = 1;
+      end
+      while (send_list[source].size() > 0) @(step_done);
+      if (last_send_edge[source] != start + length - 1) begin
+        fail($sformatf("window chain on (%0d,%0d) started its last cell at edge %0d, %0d expected", source, destination,
+                       last_send_edge[source], start + length - 1));
+      end
+      while (sending[source] != null) @(step_done);
+    end
+  endtask
+
   task automatic abort_every_input();
     int queues [$];
     int values [$];
+    int raised [$];
+    int raised_values [$];
 
     // Give every queue room for a chain, and one queue of each input a long one
     for (int q = 0; q < NUM_QUEUES; q++) begin
@@ -1872,6 +1895,26 @@ module civet_xpb_tb;
     $display("protocol: aborts on every input from edge %0d", now);
     for (int i = 0; i < NUM_INPUTS; i++) queue_aborts(i);
     wait_quiet(12000, "aborts");
+
+    // Supersede whole chains inside one write window
+    wait_settled(200, "window chains");
+    $display("protocol: chains inside one write window on every queue from edge %0d", now);
+    fork
+      window_chains(0);
+      window_chains(1);
+      window_chains(2);
+      window_chains(3);
+    join
+    wait_quiet(1000, "window chains");
+    wait_settled(200, "window chains");
+
+    // Give the shared space to one queue, so a leave that admission missed holds back its credits
+    $display("protocol: raising the reserve of (0,0) by the %0d cells of shared space at edge %0d",
+             model.unpromised_space(), now);
+    raised.push_back(queue_number(0, 0));
+    raised_values.push_back(model.reserve[queue_number(0, 0)] + model.unpromised_space());
+    write_reserves(raised, raised_values);
+    wait_settled(200, "shared space");
     values.delete();
     for (int q = 0; q < NUM_QUEUES; q++) values.push_back(2);
     write_reserves(queues, values);
