@@ -110,8 +110,6 @@ global_route -end_incremental -congestion_report_file $report_dir/7_eco_congesti
 set drc_report $report_dir/7_eco_drc.rpt
 detailed_route \
   -output_drc $drc_report \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -verbose 1
 filler_placement [fill_masters]
 global_connect

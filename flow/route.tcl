@@ -89,8 +89,6 @@ set drc_report $report_dir/6_route_drc.rpt
 puts "Routing: detailed routing on $::env(THREADS) threads"
 detailed_route \
   -output_drc $drc_report \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -drc_report_iter_step 10 \
   -verbose 1
 
