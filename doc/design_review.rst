@@ -28,7 +28,7 @@ recorded in the runs folder.
      - Every cell starts in bank 0 after an ingress alignment buffer of up to
        15 beats. The descriptor has no first-bank field.
      - ``test=workload`` (sustained, ``throughput_pct`` = 100)
-     - Passed: 100% in run V03
+     - Passed: 100% in run V08
    * - R2
      - A queue holds A and B. Dequeuing A refills B's entry, but B is the tail
        and its entry was never written, so the refill returns power-up or
@@ -39,7 +39,7 @@ recorded in the runs folder.
        that writes the entry of the head, or of the new head, forwards it into
        the head link register and discards any refill of it in flight.
      - Pointer-manager Murphi model, ``test=queue``
-     - Model: no error (V04). Bench: passed (V03)
+     - Model: no error (V04). Bench: passed (V08)
    * - R3
      - At alpha 8 with the outputs blocked, 252 cells are queued and each input
        holds a ready address, so no address is free. An idle queue still holds
@@ -49,7 +49,7 @@ recorded in the runs folder.
        read included) plus promised credits and keeps them at or below 256,
        which leaves 252 for cells.
      - Credit Murphi model, ``test=hotspot``
-     - Model: no error (V04). Bench: passed (V03)
+     - Model: no error (V04). Bench: passed (V08)
    * - R4
      - Queue (0, 3) holds A, B and C. Two dequeues of it one or two cycles
        apart both use the head link register before the refill returns, so B
@@ -59,7 +59,7 @@ recorded in the runs folder.
        queue makes a dequeue wait for the refill, and the longest refill is
        shorter than a rotation.
      - Pointer-manager Murphi model, ``test=queue``
-     - Model: no error (V04). Bench: passed (V03)
+     - Model: no error (V04). Bench: passed (V08)
    * - R5
      - During a hot spot a configuration cell raises an idle queue's reserve
        from 2 to 16, or every reserve to 9. The added credits leave at once and
@@ -68,7 +68,7 @@ recorded in the runs folder.
      - Added credits leave only while unpromised space remains. A write that
        takes the sum of reserves above 252 is refused.
      - Credit Murphi model, ``test=reserve``
-     - Model: no error (V04). Bench: passed (V03)
+     - Model: no error (V04). Bench: passed (V08)
    * - R6
      - The tile is reset alone in traffic. The ingress keeps its old credit
        counts (zero on a held queue, which is then dead, or more than the
@@ -79,7 +79,7 @@ recorded in the runs folder.
        counts and drop a partial cell. After reset the tile returns every
        reserve, one credit per cycle.
      - ``test=reset``
-     - Passed (V03)
+     - Passed (V08)
    * - R7
      - A cell with a gap in valid at beat 6 is dropped, but its address and its
        credit are never freed. Two such errors leave the queue with neither
@@ -88,7 +88,7 @@ recorded in the runs folder.
      - An aborted cell returns its address, and its credit is freed under the
        admission rule.
      - ``test=protocol``
-     - Passed (V03)
+     - Passed (V08)
    * - R8
      - The south band is 24.5 um tall. The crossbar's second level puts 512
        wires across every cut between the quarter points, and the first level
@@ -97,7 +97,8 @@ recorded in the runs folder.
      - The first level runs along the macro row on M6 over the macros.
        Outputs 0 to 3 are in the west half and 4 to 7 in the east half.
      - Global-route trial after placement
-     - Global-route trial on the R06 placement (see R07)
+     - No overflow at global route on the clocked tile, after the
+       trials of R07 and R12 (see R12)
    * - R9
      - The plan put the macro pins on a short side. They are all on the 42 um
        west side on M4, so pairs facing on short sides would need 882 um of
@@ -106,7 +107,7 @@ recorded in the runs folder.
      - Banks stand upright in R0 and MY pairs whose pin sides face across a
        14 um channel. The row is 411.4 um.
      - Floorplan script and its CI check ``scripts/check_floorplan.tcl``
-     - Passed on R06
+     - Passed on R10 (CI run V07)
    * - R10
      - N = 20 needs a 506 um row, wider than a 5:1 die at 48% (503 um).
        N = 18 leaves little centre width, and an odd N leaves a bank without a
@@ -115,7 +116,7 @@ recorded in the runs folder.
      - N is 14, 16 or 18 for this floorplan, and any other value needs a new
        one. The outline is sized from the row length as well as from area.
      - First synthesis count, then the floorplan for the chosen N
-     - N = 16 kept, 80,882 cells (R01, R06)
+     - N = 16 kept, 80,639 cells (R10)
    * - R11
      - The register budget of 874 ps left out the scan flip-flop setup (about
        30 ps), the clock-path derate (about 32 ps) and the skew.
@@ -123,7 +124,7 @@ recorded in the runs folder.
      - The budget is 800 ps of fresh delay between nearby registers and
        750 ps between distant clock taps.
      - Placed timing at ``SS``
-     - -1.7 ps after placement (R06)
+     - -0.5 ps after the clock tree, on placement wires (R11)
    * - R12
      - The macros' Liberty gives about 2.8 mW each at 1 GHz, above the 2.0 and
        1.0 mW estimates, and a macro power setting in the power check would add

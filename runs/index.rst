@@ -42,8 +42,8 @@ V04         33ac8ce  ``make model``: credit model 962,304 states in 15 s, pointe
 V05         f942d42  ``scripts/scan_shift.sh`` on the R06 database: SCAN PASS, 8 chains
 V06         c0b6bd8  ``make test``: lock, design, bench (12 runs) and mutants PASS, 29 of 30 and 18 of 20
 V07         3c78548  CI on a clean clone: ``make test`` with coverage, xcheck, placement, early: CI PASS in 29 minutes, coverage 3 of 3
-V08         3c78548  ``make test`` with the bench's window-chain case (working tree): bench, coverage PASS, mutants 30 of 30 and 18 of 20
-V09         3c78548  ``make scan-shift`` on the R11 database: SCAN PASS, 8 chains, and the planted tied scan enable fails
+V08         50f0df1  ``make test`` with the bench's window-chain case: bench, coverage PASS, mutants 30 of 30 and 18 of 20
+V09         50f0df1  ``make scan-shift`` on the R11 database: SCAN PASS, 8 chains, and the planted tied scan enable fails
 =========== ======== ==================================================================
 
 The mutant record is in ``m01_mutants.rst``. V05 traced the eight chains from

@@ -50,3 +50,23 @@ chosen by.
 Both targets, 350 ps of insertion and 80 ps of skew, are still missed. The
 register tree alone already reaches 375 ps, so the insertion target also needs
 a faster trunk than seven LVT buffer levels.
+
+Register tree alone
+-------------------
+
+Later, on the R10 placement, the register tree was built alone four ways in a
+scratch session, with the gates and SRAMs off the clock, to see what the
+builder's settings leave of the skew before any hanging:
+
+============================================= ================== ==========
+Builder setting                               Insertion (ps)     Skew (ps)
+============================================= ================== ==========
+LVT BUFx12f to BUFx24, clusters of 24, 40 um  311.2 to 403.5     92.3
+LVT BUFx24 only, clusters of 32, 50 um        308.4 to 393.3     84.9
+SLVT BUFx12f to BUFx24, clusters of 24, 40 um 279.3 to 363.9     84.6
+LVT, buffers every 100 um on the trunk        269.2 to 368.7     99.5
+============================================= ================== ==========
+
+No setting brings the register tree alone within 80 ps, so the hanging is not
+the only cause. SLVT clock buffers save about 34 ps of insertion but the plan
+keeps clock buffers LVT, and the SLVT share counts them.

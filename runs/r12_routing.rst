@@ -1,0 +1,58 @@
+R12: routing of the R11 tree
+============================
+
+``make route`` (THREADS = 8) on the R11 clock tree database. The routing
+stage routes signals on M2 to M7 and every clock net above the last buffer
+level on M5 to M7, with the global-route track reductions below, and stops
+before detailed routing if global routing leaves overflow.
+
+Global route
+------------
+
+Three settings of the track reductions were tried. The first ran on the R06
+placement without a tree, in a scratch session, as the R07 trial had, and this
+time finished its 30 extra rounds. The other two ran on the R11 database.
+
+=========================================== ============ ================================
+Reductions, M2 / M3 / M4 / M5 / M6 / M7     Database     Result
+=========================================== ============ ================================
+0.5 / 0.35 / 0.25 / 0.2 / 0.15 / 0.15       R06          overflow 772 after 30 extra rounds
+0.35 / 0.25 / 0.1 / 0.1 / 0.05 / 0.05       R06          no overflow after 10 extra rounds
+0.35 / 0.25 / 0.1 / 0.1 / 0.05 / 0.05       R11          still iterating after 44 extra rounds, stopped
+0.25 / 0.15 / 0 / 0 / 0 / 0                 R11          no overflow, 2 minutes
+=========================================== ============ ================================
+
+The congestion report of the first setting put all but 2 of its 605 overflowing
+cells between x = 220 and 280 um, just east of the centre, over the full
+height and on the horizontal layers (M6 461, M4 214, M2 88)::
+
+    M4              1044871        527039           50.44%             5 /  0 / 214
+    M6               957619        393470           41.09%             3 /  0 / 461
+    Total           5823090       2240329           38.47%            14 /  3 / 772
+
+All four input links enter around the clock pin at the north midpoint, and
+their write data go to both halves of the strip. The crossbar's second level
+also crosses the centre, where the link pair blocks M2 to M4 for the macro
+row's height. The crossbar cuts of review row R8 did not overflow. The tree's
+trunks and the 15,817 hold buffers of R11 added to the demand, so the kept
+setting reserves tracks only on M2 and M3 for pin access::
+
+    M2             1002898        443391           44.21%             0 /  0 /  0
+    M4             1406432        516533           36.73%             0 /  0 /  0
+    M6             1238284        369966           29.88%             0 /  0 /  0
+    Total          7797139       2061011           26.43%             0 /  0 /  0
+    Routing: global routing has no overflow
+    Routing: after global routing, worst setup slack -225.2 ps, worst hold slack -137.7 ps
+
+The stage then repaired timing on the global-route parasitics. Its setup pass
+was still on its first iteration after 35 minutes (2,009 endpoints, -163.6 ps
+after ``repair_design``), so it was stopped, and timing repair moved to the
+ECO stage, on extracted wires. The next attempt then stopped at the detailed
+router, which refuses its layer flags in this OpenROAD::
+
+    [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+Detailed route
+--------------
+
+DETAILED_ROUTE_RESULT
