@@ -16,12 +16,12 @@ R03   33ac8ce  as R02, control units in a region  -882.7    -1,664,438  n/a    n
 R04   e258b7d  placement, reset copies added      -165.2    -240,922    n/a    n/a        n/a   14,616 um2
 R05   c6c8a36  placement                          -3.3      -4.0        n/a    n/a        n/a   14,848 um2
 R06   f942d42  placement                          -1.7      -3.5        n/a    see R07    n/a   14,876 um2
-R07   f942d42  global-route trial, not finished   n/a       n/a         n/a    not read   n/a   n/a
+R07   f942d42  global-route trial, not finished   n/a       n/a         n/a    772, R12   n/a   n/a
 R08   b78a37b  clock tree, repair not finished    -132.6    n/a         -175.2 n/a        n/a   n/a
 R09   f942d42  clock tree trials, scratch         -64.0     n/a         -112.2 n/a        n/a   n/a
 R10   e7d9523  placement                          -4.1      see record  n/a    n/a        n/a   14,880 um2
 R11   e7d9523  clock tree with repair             -0.5      -0.5        -119.7 n/a        n/a   see record
-R12   ROUTE_COMMIT  ROUTE_STAGE                        ROUTE_WNS ROUTE_TNS ROUTE_HOLD 0          ROUTE_DRC ROUTE_AREA
+R12   3835de6  routing, detailed route open       -225.2    n/a         -137.7 0          open  n/a
 ===== ======== ================================== ========= =========== ====== ========== ===== ==========
 
 Cell area from R04 on includes the tap and end cap cells. Hold is not judged

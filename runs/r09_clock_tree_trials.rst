@@ -13,8 +13,8 @@ Trial                                     Insertion (ps)     Skew (ps)  Setup / 
 ========================================= ================== ========== ==================
 R08: own spine, padded groups             615.7 to 780.7     165.0      -132.6 / -175.2
 Stock builder, SRAMs hung at the leaves   388.4 to 560.1     171.7      -173.6 / -149.0
-Gates and SRAMs hung on tree nets         register mean rose from 335 to 497 in six rounds
-Gates cloned to 16 flops, hung            groups up to 240 ps late, register mean rose 333 to 450
+Gates and SRAMs hung on tree nets         see below          n/a        not run
+Gates cloned to 16 flops, hung            see below          n/a        not run
 Stock builder, gates cloned to 16 flops   335.4 to 467.7     132.3      not run
 Gates cloned into each leaf cluster       367.1 to 619.4     252.3      not run
 Gates on own trees, tapped by level       298.5 to 418.0     119.5      -64.0 / -112.2
@@ -37,6 +37,10 @@ Without the gates and SRAMs, the builder's register tree is good: 311.9 to
 374.6 ps, 62.7 ps of skew. Every way of hanging the gates back on it changed
 the tree under them. A pin connected straight to a tree net adds its wire to
 that net, and a gate cloned to the leaf level is slower than a leaf buffer.
+With the gates and SRAMs hung straight on tree nets, the free registers' mean
+arrival rose from 335 to 497 ps in six rounds. With each gate cloned to drive
+at most 16 flops and hung the same way, groups came up to 240 ps late and the
+mean rose from 333 to 450 ps.
 The trial kept for the flow gives each gate's own tree and each SRAM a small
 tap buffer placed beside the driver of the tree net that feeds it, and moves
 each tap up or down the tree by the group's offset from the free registers'

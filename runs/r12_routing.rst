@@ -55,4 +55,19 @@ router, which refuses its layer flags in this OpenROAD::
 Detailed route
 --------------
 
-DETAILED_ROUTE_RESULT
+The detailed router started on 8 threads at about 09:20 and logged::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 0 violations.
+        Completing 30% with 20045 violations.
+        Completing 60% with 37765 violations.
+        Completing 90% with 52859 violations.
+
+The first pass reached 90% after 37 minutes, while continuous integration
+shared the machine. The run had not finished when the record was written, so
+its final violation count, the DRC report and the routed timing are not
+known. The layout picture of the placement shows most cells between x = 100
+and 420 um and the ends of the strip nearly empty, so the centre carries most
+of the wiring. The next placement should spread the logic over the whole
+strip, for example with a lower target density or padding at the centre,
+before routing is tried again.

@@ -16,9 +16,10 @@ the centre line (blue), scan flip-flops (red) and other cells (green),
 506.25 x 101.25 um.
 
 **The tile is not signed off.** The RTL is complete and its testbench passes.
-The tile is placed and has a clock tree, but the tree misses its skew and
-insertion targets, and routing, the GDS and the whole sign-off run are still
-open. The figures below say which run and commit gave each.
+The tile is placed, has a clock tree and routes globally without overflow,
+but the tree misses its skew and insertion targets, detailed routing had not
+finished when this commit was made, and the GDS and the whole sign-off run
+are still open. The figures below say which run and commit gave each.
 
 ## Targets and results
 
@@ -41,7 +42,8 @@ scripts of the later stages.
 | Hold at FF, FF_aged and SS | 0 ps | -119.7 ps after the clock tree's repair, at input pin registers | R11 |
 | Clock skew and insertion at SS with aging | 80 ps and 350 ps | 123.5 ps and 311.4 to 434.9 ps | R11 |
 | Max transition | 100 ps data, 50 ps clock | 584 pins over the limit after the clock tree, up to 155 ps | R11 |
-| Crossbar tracks at global route (review R8) | no overflow | no overflow | R12 |
+| Crossbar tracks at global route (review R8) | no overflow | no overflow | R12 (3835de6) |
+| Detailed routing | no violation | 52,859 violations at 90% of the first pass, run not finished | R12 |
 | Constraints, taps, exceptions (early sign-off) | pass | pass | V07, `make early` in CI |
 | Floorplan and scan targets | pass | pass | V07, `make check-floorplan` in CI |
 | Scan | full scan, 8 chains | 8 chains of 2,008 or 2,009 flip-flops | R10 |
@@ -63,9 +65,12 @@ and global routing without overflow.
 
 Open:
 
-- Detailed routing, the ECO stage, the GDS, the hand-off views and the whole
-  sign-off run, and with them hold, IR, DRC, LVS, the clock-layer report and
-  the SLVT share.
+- Detailed routing. The first pass of R12 had 52,859 violations at 90% after
+  37 minutes on 8 threads, and the run was still going when this commit was
+  made. Most cells sit between x = 100 and 420 um, and the ends of the strip
+  are nearly empty (see the picture), so the centre carries most wires.
+- The ECO stage, the GDS, the hand-off views and the whole sign-off run, and
+  with them hold, IR, DRC, LVS, the clock-layer report and the SLVT share.
 - The clock tree misses skew (123.5 ps) and insertion (434.9 ps). The builder's
   register tree alone spreads 91.5 ps on this placement, and hanging the 104
   clock gates and 18 SRAMs on it adds the rest (R09, R11). Clock slew reaches
