@@ -21,13 +21,14 @@ R08   b78a37b  clock tree, repair not finished    -132.6    n/a         -175.2 n
 R09   f942d42  clock tree trials, scratch         -64.0     n/a         -112.2 n/a        n/a   n/a
 R10   e7d9523  placement                          -4.1      see record  n/a    n/a        n/a   14,880 um2
 R11   e7d9523  clock tree with repair             -0.5      -0.5        -119.7 n/a        n/a   see record
-R12   3835de6  routing, detailed route open       -225.2    n/a         -137.7 0          open  n/a
+R12   3835de6  detailed route stopped, pass 2     -225.2    n/a         -137.7 0          75673 n/a
 ===== ======== ================================== ========= =========== ====== ========== ===== ==========
 
 Cell area from R04 on includes the tap and end cap cells. Hold is not judged
 before the clock tree. The R08 figures are before the clock tree stage's
 repairs, and the R09 figures are those of the trial kept for the flow, before
-its repairs. From R11 on, WNS and TNS are with the built tree.
+its repairs. From R11 on, WNS and TNS are with the built tree. The R12 figures
+are at global route, and its DRC count is the router's after its first pass.
 
 Verification runs
 -----------------

@@ -55,19 +55,37 @@ router, which refuses its layer flags in this OpenROAD::
 Detailed route
 --------------
 
-The detailed router started on 8 threads at about 09:20 and logged::
+The detailed router started on 8 threads at about 09:20. Its first pass took
+43 minutes, with continuous integration sharing the machine for most of it::
 
-    [INFO DRT-0195] Start 0th optimization iteration.
-        Completing 10% with 0 violations.
-        Completing 30% with 20045 violations.
-        Completing 60% with 37765 violations.
-        Completing 90% with 52859 violations.
+    [INFO DRT-0199]   Number of violations = 75673.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   1039      0    633      0    243      0     60      0
+    EOL                  0   4286      0   1559      0    890      0    136      0     56      0      5
+    Metal Spacing      300   2189      0   4257      0   1790      0    269      0    404      0     13
+    Recheck             33   5079      0   3274      0    965      0    267      0     97      0      5
+    Short                0   8634    486   3122     70   2905     61    495     39    706     10     23
+    eolKeepOut           0  20283      0   5072      0   4886      0    729      0    287      0     15
+    [INFO DRT-0267] cpu time = 05:32:54, elapsed time = 00:43:07, memory = 40212.06 (MB), peak = 41977.21 (MB)
+    Total wire length = 1205700 um.
 
-The first pass reached 90% after 37 minutes, while continuous integration
-shared the machine. The run had not finished when the record was written, so
-its final violation count, the DRC report and the routed timing are not
-known. The layout picture of the placement shows most cells between x = 100
+The second pass was at 40% with 63,570 violations when the router's memory
+reached 45 GB of the machine's 47 GB, and the run was stopped before it could
+run out of memory. It wrote no routed database, so there is no DRC report and
+no routed timing.
+
+Nearly half of the violations are on M2, most of them end-of-line keep-outs
+and shorts, and M3 and M4 follow. That is where pins are reached in dense
+rows. The layout picture of the placement shows most cells between x = 100
 and 420 um and the ends of the strip nearly empty, so the centre carries most
-of the wiring. The next placement should spread the logic over the whole
-strip, for example with a lower target density or padding at the centre,
-before routing is tried again.
+of the wiring, and the 15,817 hold buffers of R11 sit in the same rows. The
+next attempt should:
+
+- spread the logic over the whole strip before the tree, with a lower target
+  density or padding at the centre,
+- cut the hold buffers by a tree with less skew between neighbouring flops of a
+  chain, and by reading the SDC after the wire estimate in the clock tree
+  stage,
+- keep more of M2 for pin access at global route, and
+- run the detailed router on fewer threads, or with less else on the machine,
+  so that its memory stays within the machine's.

@@ -17,9 +17,9 @@ the centre line (blue), scan flip-flops (red) and other cells (green),
 
 **The tile is not signed off.** The RTL is complete and its testbench passes.
 The tile is placed, has a clock tree and routes globally without overflow,
-but the tree misses its skew and insertion targets, detailed routing had not
-finished when this commit was made, and the GDS and the whole sign-off run
-are still open. The figures below say which run and commit gave each.
+but the tree misses its skew and insertion targets, the first detailed route
+was stopped with 63,570 violations left in its second pass, and the GDS and
+the whole sign-off run are still open. The figures below say which run and commit gave each.
 
 ## Targets and results
 
@@ -43,7 +43,7 @@ scripts of the later stages.
 | Clock skew and insertion at SS with aging | 80 ps and 350 ps | 123.5 ps and 311.4 to 434.9 ps | R11 |
 | Max transition | 100 ps data, 50 ps clock | 584 pins over the limit after the clock tree, up to 155 ps | R11 |
 | Crossbar tracks at global route (review R8) | no overflow | no overflow | R12 (3835de6) |
-| Detailed routing | no violation | 52,859 violations at 90% of the first pass, run not finished | R12 |
+| Detailed routing | no violation | 75,673 violations after the first pass, 63,570 at 40% of the second, stopped at 45 GB of memory | R12 |
 | Constraints, taps, exceptions (early sign-off) | pass | pass | V07, `make early` in CI |
 | Floorplan and scan targets | pass | pass | V07, `make check-floorplan` in CI |
 | Scan | full scan, 8 chains | 8 chains of 2,008 or 2,009 flip-flops | R10 |
@@ -65,10 +65,11 @@ and global routing without overflow.
 
 Open:
 
-- Detailed routing. The first pass of R12 had 52,859 violations at 90% after
-  37 minutes on 8 threads, and the run was still going when this commit was
-  made. Most cells sit between x = 100 and 420 um, and the ends of the strip
-  are nearly empty (see the picture), so the centre carries most wires.
+- Detailed routing. The first pass of R12 left 75,673 violations, nearly half
+  of them on M2, and the run was stopped in its second pass when the router
+  reached 45 GB of memory. Most cells sit between x = 100 and 420 um, and the
+  ends of the strip are nearly empty (see the picture), so the centre carries
+  most wires. `runs/r12_routing.rst` lists what the next attempt changes.
 - The ECO stage, the GDS, the hand-off views and the whole sign-off run, and
   with them hold, IR, DRC, LVS, the clock-layer report and the SLVT share.
 - The clock tree misses skew (123.5 ps) and insertion (434.9 ps). The builder's
