@@ -45,10 +45,13 @@ What is wrong, and what follows:
 - Skew of 123.5 ps and insertion of up to 434.9 ps miss the targets of 80 and
   350 ps. The register tree alone spreads 91.5 ps on this placement.
 - The last hold misses, up to -119.7 ps, are the input pin registers. The
-  stage sources the SDC again before it estimates wires, so the mean clock
-  arrival that the port budgets count from read 286.4 ps instead of about
-  360 ps. The routing, ECO and finishing stages now estimate or read wires
-  first. The clock tree stage keeps the fault in this run.
+  SDC picks the register nearest the mean clock arrival as the reference of
+  the port budgets when it is sourced. The stage sources it right after the
+  platform's wire settings are read again, so the choice was made on a stale
+  wire estimate, and the register chosen is clocked at 286.4 ps against a
+  mean of about 360 ps. The routing, ECO and finishing stages now estimate or
+  read wires before they source the SDC again, which has not yet been checked
+  to cure it. The clock tree stage keeps the fault in this run.
 - 584 pins break the slew limit, among them the clock pins of several SRAMs
   and the inputs of three leaf buffers at up to 155 ps, where the tap buffers
   load tree nets. Clock nets have a 50 ps limit.

@@ -76,9 +76,11 @@ Open:
   register tree alone spreads 91.5 ps on this placement, and hanging the 104
   clock gates and 18 SRAMs on it adds the rest (R09, R11). Clock slew reaches
   155 ps where tap buffers load tree nets.
-- The clock tree stage reads the SDC again before it estimates wires, so its
-  port budgets count from a mean arrival 74 ps too early (R11). The later
-  stages estimate or read wires first.
+- In the clock tree stage the SDC chose its reference register for the mean
+  clock arrival while the wire estimate was stale, so the port budgets counted
+  from a register clocked 74 ps before the mean (R11). The routing, ECO and
+  finishing stages now estimate or read wires before they source the SDC
+  again; whether that is enough has not been checked.
 - Timing repair at global route was dropped after it ran over half an hour
   (R12). Timing is repaired once, in the ECO stage, on extracted wires.
 - An input drains at most three owed leaves of aborted cells in a rotation,
