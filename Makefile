@@ -30,7 +30,7 @@ export TMPDIR := /tmp
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version)
 
-.PHONY: all grade synth floorplan pdn place cts route eco final model test mutants early check-floorplan check-final check-floorplan-selftest clock-report vt-share scan-shift scan-shift-selftest xcheck xcheck-selftest signoff clean FORCE
+.PHONY: all grade synth floorplan pdn place cts route eco final model test mutants early check-floorplan check-final check-floorplan-selftest clock-report vt-share clock-report-selftest vt-share-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest signoff clean FORCE
 
 all: place
 
@@ -179,6 +179,13 @@ clock-report: $(BUILD_DIR)/8_final.odb
 vt-share: $(BUILD_DIR)/8_final.odb
 	@mkdir -p $(LOG_DIR)
 	openroad -no_init -exit scripts/vt_share.tcl 2>&1 | tee $(LOG_DIR)/vt_share.log
+
+# Planted faults for the clock report and the Vt share check
+clock-report-selftest: $(BUILD_DIR)/5_cts.odb
+	bash tests/cases/clock_report_bad.sh $(BUILD_DIR)/5_cts.odb build/selftest/clock_report
+
+vt-share-selftest: $(BUILD_DIR)/4_place.odb
+	bash tests/cases/vt_share_bad.sh $(BUILD_DIR)/4_place.odb build/selftest/vt_share
 
 # Whole sign-off: every stage, the project's own checks, then the sign-off command
 # Each own check runs even when an earlier one fails, and the target fails if any did.

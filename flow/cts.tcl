@@ -198,16 +198,20 @@ if {$unclocked > 0} {
 }
 
 # Legalize the tree
+pad_cells
 detailed_placement
 estimate_parasitics -placement
 
 # Time against the built tree
 # The SDC is read again with the tree built, so the port budgets count from the registers' mean
-# clock arrival.
+# clock arrival. It is sourced once more after the wires are estimated with the clock settings:
+# read straight after the platform's wire settings, it chose a reference register clocked at
+# 286 ps against a mean of 360 ps (R11), and every input pin register then missed hold.
 set ::clock_tree_built 1
 load_constraints
 set_clock_wire_rc
 estimate_parasitics -placement
+source_sdc
 report_clock_tree_figures "after the tree" $report_dir/5_cts_clock.rpt
 write_db $build_dir/5_cts_tree.odb
 
@@ -221,11 +225,14 @@ repair_timing -setup -setup_margin 10 -max_utilization 70
 # The session carries SS's derates, so FF here is the aged fast corner, which bounds the fresh one.
 # The margin leaves room for the flat timing of the top.
 # A hold repair that runs out of buffers leaves the rest to the routed stages and the ECO.
+hold_cells 1
 if {[catch {repair_timing -hold -hold_margin 15 -max_utilization 70} message]} {
   puts "Clock tree: hold repair stopped early: $message"
 }
+hold_cells 0
 
 # Legalize the repairs
+pad_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

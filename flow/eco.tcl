@@ -84,8 +84,20 @@ foreach {layer reduction} {M2 0.25 M3 0.15 M4 0.0 M5 0.0 M6 0.0 M7 0.0} {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -max_utilization 75
-repair_timing -hold -hold_margin 5 -max_utilization 75
+
+# Let the repairs reach 85% of the core
+# The resizer counts the legalizer's padding as area, so the clock tree stage's hold repair
+# stopped at its 70% cap with 564 input and scan paths still failing, where the cells fill 60%
+# of the core (R13).
+
+# Bound the setup repair
+# At global route its first pass ran over half an hour without finishing (R12), and after the
+# clock tree 2,500 iterations took ten minutes (R13).
+repair_timing -setup -setup_margin 0 -max_utilization 85 -max_iterations 2500
+hold_cells 1
+repair_timing -hold -hold_margin 5 -max_utilization 85
+hold_cells 0
+pad_cells
 detailed_placement
 
 # Drop the wires of every changed net
@@ -108,8 +120,10 @@ puts "ECO: $changed nets to route again"
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
 set drc_report $report_dir/7_eco_drc.rpt
+# As in the routing stage, the router stops after its third pass.
 detailed_route \
   -output_drc $drc_report \
+  -droute_end_iter 3 \
   -verbose 1
 filler_placement [fill_masters]
 global_connect

@@ -87,29 +87,38 @@ load_constraints
 global_connect
 
 # Choose the placement density
-# The crossbar is wire-bound, so cells spread to 20 points above their share of the free
-# rows rather than pack at the stock 60%.
+# The crossbar is wire-bound, so cells spread to 10 points above their padded share of the free
+# rows. At 20 points (R10) they packed into x = 100 to 420 um and left the strip's ends empty, and
+# the first detailed route broke most rules in those dense rows (R12). Each cell is padded by one
+# site on each side, as the legalizer pads it, so the share counts the padding.
+pad_cells
+set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 set cell_area 0.0
+set padded_area 0.0
 set row_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set height [ord::dbu_to_microns [$master getHeight]]
+    set cell_area [expr {$cell_area + $width * $height}]
+    set padded_area [expr {$padded_area + ($width + 2 * $site_width) * $height}]
   }
 }
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
 }
-set density [format %.2f [expr {min(0.70, $cell_area / $row_area + 0.20)}]]
-puts [format "Cells %.1f um2 on %.1f um2 of rows (%.1f%%), density %.2f" \
-  $cell_area $row_area [expr {100 * $cell_area / $row_area}] $density]
+set density [format %.2f [expr {min(0.70, $padded_area / $row_area + 0.10)}]]
+puts [format "Cells %.1f um2 (%.1f um2 padded) on %.1f um2 of rows (%.1f%%, %.1f%% padded), density %.2f" \
+  $cell_area $padded_area $row_area [expr {100 * $cell_area / $row_area}] \
+  [expr {100 * $padded_area / $row_area}] $density]
 
 # Place globally
 # The placer runs without its timing-driven mode. On this netlist that mode's resizer pass
 # buffered 6,400 nets in 7 minutes and then rebuffered at 6,600 pins in 14 minutes, with
 # 60,000 to go. The slew and setup repairs after stitching do that work once.
-global_placement -routability_driven -density $density
+global_placement -routability_driven -density $density -pad_left 1 -pad_right 1
 
 # Stitch the chains by location
 # Scan flops are split into eight horizontal bands of equal count by y, and each band is

@@ -85,11 +85,15 @@ if {$antenna_layers > 0} {
 
 # Route in detail
 # The thread count comes from THREADS and is pinned, since the router's result depends on it.
+# The router stops after its third pass: on the R11 tree its first pass took 43 minutes and
+# left 75,673 violations, and its second grew to 45 GB of the machine's 47 (R12). What is left
+# after the third pass stays in the report and in the sign-off's routing check.
 set drc_report $report_dir/6_route_drc.rpt
-puts "Routing: detailed routing on $::env(THREADS) threads"
+set end_iteration 3
+puts "Routing: detailed routing on $::env(THREADS) threads, at most $end_iteration passes"
 detailed_route \
   -output_drc $drc_report \
-  -drc_report_iter_step 10 \
+  -droute_end_iter $end_iteration \
   -verbose 1
 
 # Fill the rows

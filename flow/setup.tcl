@@ -54,8 +54,34 @@ proc load_constraints {} {
   # xp cells stay out as in synthesis, to ease routing.
   set_dont_use [get_lib_cells {*/*_ASAP7_75t_R */*x1p*_ASAP7* */*xp*_ASAP7*}]
 
-  puts "setup: mode $::SIGNOFF_MODE, derates of $::SIGNOFF_CORNER, $::sdc_file"
-  uplevel #0 [list source $::sdc_file]
+  source_sdc
   sta::set_recovery_removal_checks_enabled 1
   sta::set_gated_clk_checks_enabled 1
+}
+
+# Source the SDC alone, keeping the wire settings and parasitics in place
+# The port budgets count from the register nearest the mean clock arrival, which the SDC finds
+# with the parasitics that are loaded when it is sourced.
+proc source_sdc {} {
+  puts "setup: mode $::SIGNOFF_MODE, derates of $::SIGNOFF_CORNER, $::sdc_file"
+  uplevel #0 [list source $::sdc_file]
+}
+
+# Pad every cell by one site on each side for the legalizer
+# The first detailed route broke M2's end-of-line rules mostly between abutting cells' pins
+# (R12). The padding lives in the session, so each stage that legalizes sets it again.
+proc pad_cells {} {
+  set_placement_padding -global -left 1 -right 1
+}
+
+# Free the kit's hold buffers for hold repair
+# The HB cells are the slowest buffers for their area; the xp rule above bars them, and R11
+# took 15,817 plain buffers for hold.
+proc hold_cells {free} {
+  set cells [get_lib_cells {*/HB*_ASAP7_75t_L}]
+  if {$free} {
+    unset_dont_use $cells
+  } else {
+    set_dont_use $cells
+  }
 }
