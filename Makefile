@@ -93,7 +93,20 @@ $(eval $(call openroad_stage,pdn,3,2_floorplan.odb,SS))
 $(eval $(call openroad_stage,place,4,3_pdn.odb,SS FF))
 $(eval $(call openroad_stage,cts,5,4_place.odb,SS FF))
 $(eval $(call openroad_stage,route,6,5_cts.odb,SS FF))
-$(eval $(call openroad_stage,eco,7,6_route.odb,SS FF))
+
+# Routed ECO
+# The repairs and the detailed router run in two sessions, which the machine's memory needs.
+$(BUILD_DIR)/eco.inputs: STAGE_SETTINGS = SS FF $(THREADS) $(PLACE_MODE) $(OPENROAD_VERSION)
+$(BUILD_DIR)/eco.inputs: flow/eco.tcl flow/eco_route.tcl flow/setup.tcl $(BACKEND_FILES) $(SDC_FILES) $(BUILD_DIR)/6_route.odb $(KIT_DIR)/manifest.sha256 FORCE
+	$(write_stamp)
+
+$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/eco.inputs
+	@mkdir -p $(LOG_DIR)
+	STAGE_CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl 2>&1 | tee $(LOG_DIR)/7_eco.log
+	STAGE_CORNERS="SS FF" openroad -no_init -exit flow/eco_route.tcl 2>&1 | tee $(LOG_DIR)/7_eco_route.log
+	@test -f $@ || { echo "make: flow/eco_route.tcl wrote no $@"; exit 1; }
+
+eco: $(BUILD_DIR)/7_eco.odb
 
 # Finishing
 $(BUILD_DIR)/final.inputs: STAGE_SETTINGS = SS FF $(THREADS) $(OPENROAD_VERSION)
@@ -189,12 +202,15 @@ vt-share-selftest: $(BUILD_DIR)/4_place.odb
 
 # Whole sign-off: every stage, the project's own checks, then the sign-off command
 # Each own check runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_ARGS ?=
+
 signoff: final
 	failed=0; \
 	for target in check-final clock-report vt-share xcheck scan-shift; do \
 	  $(MAKE) $$target SCAN_DB=$(BUILD_DIR)/8_final.odb || { echo "make: $$target failed"; failed=1; }; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
 	exit $$failed
 
 clean:

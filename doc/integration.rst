@@ -10,7 +10,7 @@ supersede this page once they are built.
 Outline and pins
 ----------------
 
-The tile is a 5:1 rectangle of 455 x 91 um (planned, fixed at RTL freeze).
+The tile is a 5:1 rectangle of 506.25 x 101.25 um, fixed at RTL freeze.
 It routes its signals on M1 to M7 and uses M8 and M9 for power only, so chip
 signals must not cross it.
 

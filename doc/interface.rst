@@ -9,6 +9,9 @@ registers. It is complete enough to build a testbench and a reference model
 from, and it fixes every latency that a testbench can observe.
 
 The tile is built with ``NUM_BANKS`` = 16, so a cell is 16 beats of 64 bits.
+The RTL is frozen at commit e7d9523, and the outline at 506.25 x 101.25 um.
+A later change to the behaviour specified here needs a reason from a report, a
+review or a failing test.
 
 Conventions
 -----------

@@ -291,6 +291,20 @@ so their own density starts near 26%, because the crossbar is wire-bound. The
 floorplan script repeats this sizing with the synthesized cell area and a 2.16
 um core margin, and the outline frozen at RTL freeze is the one it gives.
 
+The RTL was frozen at commit e7d9523, after the first full pass to GDS (run
+R13). With the synthesized cell area the floorplan script gives a starting
+utilization of 47.8% on the outline below, which stands from RTL freeze on.
+
+================ =====================================
+Die              506.25 x 101.25 um (51,257.8 um2)
+Core             501.93 x 96.93 um (48,652.1 um2)
+Macros           11,986.0 um2
+Utilization      47.8% at start, synthesized cells and macros over the core
+================ =====================================
+
+A later RTL change needs a reason from a report, a review or a failing test,
+and is recorded in the runs folder with that reason.
+
 From west to east the row holds the data pairs of banks 0 and 1, 2 and 3, 4 and
 5, and 6 and 7 against the west end, then the link pair at the centre, then the
 pairs of banks 8 to 15 against the east end. The width that the row leaves,

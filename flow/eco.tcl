@@ -51,8 +51,8 @@ report_violations "before" $before
 
 # Copy the database when nothing fails
 if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
-  file copy -force $build_dir/6_route.odb $build_dir/7_eco.odb
-  puts "ECO: nothing to fix, copied 6_route.odb to $build_dir/7_eco.odb"
+  file copy -force $build_dir/6_route.odb $build_dir/7_eco_repaired.odb
+  puts "ECO: nothing to fix, copied 6_route.odb to $build_dir/7_eco_repaired.odb"
   exit 0
 }
 
@@ -117,29 +117,10 @@ foreach net [$block getNets] {
 }
 puts "ECO: $changed nets to route again"
 
-# Route the changed nets
+# Route the changed nets globally
+# The detailed router runs in a session of its own (flow/eco_route.tcl), since the parasitics
+# held here and its own 42 GB would not fit in the machine together. The global routes go over
+# as guides in the database.
 global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
-set drc_report $report_dir/7_eco_drc.rpt
-# As in the routing stage, the router stops after its third pass.
-detailed_route \
-  -output_drc $drc_report \
-  -droute_end_iter 3 \
-  -verbose 1
-filler_placement [fill_masters]
-global_connect
-check_placement -verbose
-
-# Write the patched database
-write_db $build_dir/7_eco.odb
-puts "Wrote $build_dir/7_eco.odb"
-
-# Time the patched wires
-read_routed_parasitics $build_dir/7_eco.odb $build_dir/7_eco_after.spef
-report_violations "after" [count_violations]
-set report $report_dir/7_eco_timing.rpt
-report_worst_slack -max -digits 1 > $report
-report_worst_slack -min -digits 1 >> $report
-report_tns -digits 1 >> $report
-report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -violators >> $report
+write_db $build_dir/7_eco_repaired.odb
+puts "Wrote $build_dir/7_eco_repaired.odb"

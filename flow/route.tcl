@@ -85,12 +85,13 @@ if {$antenna_layers > 0} {
 
 # Route in detail
 # The thread count comes from THREADS and is pinned, since the router's result depends on it.
-# The router stops after its third pass: on the R11 tree its first pass took 43 minutes and
-# left 75,673 violations, and its second grew to 45 GB of the machine's 47 (R12). What is left
-# after the third pass stays in the report and in the sign-off's routing check.
+# The router stops after its first pass, iteration 0. Its memory grows through that pass to
+# about 42 GB on this tile and past 44 GB, near the machine's limit, early in the next (R12, R13),
+# whatever glibc's heap settings. What is left stays in the report and in the sign-off's routing
+# check.
 set drc_report $report_dir/6_route_drc.rpt
-set end_iteration 3
-puts "Routing: detailed routing on $::env(THREADS) threads, at most $end_iteration passes"
+set end_iteration 0
+puts "Routing: detailed routing on $::env(THREADS) threads, up to iteration $end_iteration"
 detailed_route \
   -output_drc $drc_report \
   -droute_end_iter $end_iteration \
