@@ -70,7 +70,7 @@ proc net_signature {net} {
 }
 set signatures [dict create]
 foreach net [$block getNets] {
-  if {![[$net getSigType] isSupply]} {
+  if {[$net getSigType] ni {POWER GROUND}} {
     dict set signatures [$net getName] [net_signature $net]
   }
 }
@@ -103,7 +103,7 @@ detailed_placement
 # Drop the wires of every changed net
 set changed 0
 foreach net [$block getNets] {
-  if {[[$net getSigType] isSupply]} {
+  if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]

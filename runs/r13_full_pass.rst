@@ -1,0 +1,111 @@
+R13: first full pass to GDS
+===========================
+
+``make final`` (THREADS = 8) from an empty build folder with the flow of
+commit d20b32e and the RTL of commit e7d9523, then ``make signoff``. The
+detailed router's pass limit and the ECO stage's utilization cap were changed
+during the run, before those stages started, and are committed with this
+record.
+
+Placement
+---------
+
+Every cell is now padded by one site on each side, and the placer's target
+density is 10 points above the padded share of the free rows::
+
+    Cells 12601.7 um2 (15132.1 um2 padded) on 34946.2 um2 of rows (36.1%, 43.3% padded), density 0.53
+    [INFO RSZ-0038] Inserted 18998 buffers in 8058 nets.
+    Worst setup slack at SS: -22.1 ps, report in build/civet_xpb/reports/4_place_timing.rpt
+    Utilization 55.9%: cells and taps 15228.1 um2, macros 11986.0 um2, core 48652.1 um2
+
+The cells now fill the strip to both ends (picture below, against
+``doc/layout_place.png`` of R10), at the cost of 18 ps of setup slack and
+2,600 more slew buffers than R10.
+
+.. image:: r13_place.png
+
+Clock tree
+----------
+
+::
+
+    Clock tree of the registers: 9304 sinks at SS, insertion 341.2 to 429.5 ps (mean 369.9), global skew 88.3 ps
+    Clock tree after the tree: 16085 sinks at SS, insertion 355.4 to 480.5 ps (mean 395.6), global skew 125.1 ps
+    Clock tree: worst setup slack before repair -393.6 ps, worst hold slack -158.0 ps
+    [INFO RSZ-0046] Found 11781 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    Clock tree after repair: 16085 sinks at SS, insertion 356.1 to 475.8 ps (mean 393.5), global skew 119.7 ps
+    Clock tree: worst setup slack -43.8 ps, worst hold slack -98.5 ps
+
+The spread placement lengthened the tree by about 40 ps, and skew is as in
+R11. The worst setup path before repair ended at the enable of a clock gate
+that the tree builder had cloned, and setup repair stopped at -43.8 ps.
+
+Hold repair may now use the kit's HB delay cells. The database holds 12,122
+hold buffers, 11,338 of them HB4xp67, against 15,817 plain buffers in R11.
+The resizer printed "Inserted 409 hold buffers", which is not the number in
+the database. The repair stopped at -98.5 ps with 564 endpoints failing, all
+input pin registers and scan inputs. A separate session on the same database,
+with the cap raised from 70% to 90%, cleared all 564 with 27 more buffers::
+
+    hold violators: 564 worst -98.35
+    Design area 29146 um^2 60% utilization.
+    after: hold violators: 0 worst 2.75
+
+The cells fill 60% of the core, so the stage's 70% cap was reached only with
+the legalizer's padding counted. The ECO stage's repairs now run under an 85%
+cap. The clock tree stage keeps its 70% in this run.
+
+The reference register of the port budgets is clocked at 320.0 ps, against a
+register mean of 393.5 ps, although the SDC was read again after the wire
+estimate. The input pin registers of link 3 are clocked at up to 448.6 ps.
+
+Global route
+------------
+
+::
+
+    Total          7797109       2231111           28.61%             0 /  0 /  0
+    Routing: global routing has no overflow
+    Routing: after global routing, worst setup slack -173.7 ps, worst hold slack -105.7 ps
+
+Detailed route
+--------------
+
+The first attempt was stopped at 80% of its first pass::
+
+    Completing 80% with 41813 violations.
+    elapsed time = 00:24:35, memory = 39527.34 (MB).
+
+It was on course for the memory limit that stopped R12. A second attempt with
+glibc's heap settings changed (blocks of 128 KB and more mapped directly, four
+heaps) used the same memory at 10% of the pass (15.8 GB) and ran 20% slower,
+so the memory is held by the router and not lost to the heap. The router now
+stops after its first pass.
+
+The kept run stopped after iteration 0, in 37 minutes on 8 threads, with a
+peak of 42.5 GB::
+
+    Completing 100% with 50830 violations.
+    elapsed time = 00:37:16, memory = 41240.75 (MB).
+    [INFO DRT-0199]   Number of violations = 59336.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0      0   3775      0    818      0    663      0     67      0     47      0      5
+    Metal Spacing      240      0   1685      0   3211      0   1623      0    242      0    413      0     12
+    Short                0      2   6500    289   1796     48   2340     52    281     38    716      7     15
+    eolKeepOut           0      0  17901      0   2756      0   3328      0    361      0    216      0     15
+    Total wire length = 1301582 um.
+    Routing: 43111 DRC violations, report in build/civet_xpb/reports/6_route_drc.rpt
+
+The report holds at most 10,000 markers of a kind (shorts and end-of-line
+keep-outs reach that cap), so its 43,111 are fewer than the router's 59,336.
+Against R12's first pass (75,673) the spread placement removed a fifth of the
+violations, but M2 still carries 30% of them, most of them end-of-line
+keep-outs. M2 holds 273 mm of the 1,302 mm of wire, while M5 holds 78 mm and
+M7 3 mm, so the global router's reductions, which leave M4 to M7 whole, keep
+too much on M2. The next attempt should reserve more of M2 and M3 for pin
+access, now that global routing uses 28.6% of the tracks.
+
+Timing on the global routes, read after detailed routing, is unchanged from
+global route (-173.7 ps setup, -105.7 ps hold). The slew report shows 683 ps
+at the clock pins of ``ingress[2].link.west_write_data``.
