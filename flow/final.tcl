@@ -11,6 +11,19 @@ load_constraints
 set block [ord::get_db_block]
 set design [$block getName]
 
+# Rename nets that share an instance's name
+# A SPEF reader takes a node name such as clock_hang_80605:44 for a pin of the instance of that
+# name, so the clock tree stage's tap nets, named as their buffers, lost their parasitics (R13).
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "Final: renamed $renamed nets that share an instance's name"
+
 # Write the final database and DEF
 # Both are written before extraction, which drops the router's patches.
 write_db $build_dir/8_final.odb

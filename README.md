@@ -102,7 +102,8 @@ The test command is:
 It runs the sign-off command on the lock, the design, the testbench (12 runs),
 the mutants and coverage. Continuous integration runs `.ci/run`, which adds the
 four-state reset check, the flow through placement without the slow repairs,
-the floorplan check and the early sign-off run.
+the floorplan check, the planted Vt and pin side faults and the early sign-off
+run. It passed on a clean clone at commit 0c7209a in 25 minutes.
 
 | Target | What it does |
 |---|---|
@@ -115,12 +116,14 @@ the floorplan check and the early sign-off run.
 | `make scan-shift`, `scan-shift-selftest` | the scan shift simulation through every chain, and its planted failure |
 | `make early` | the early sign-off run on the placed database |
 | `make check-final`, `clock-report`, `vt-share` | the floorplan check, the clock report and the SLVT share on the finished layout |
-| `make signoff` | every stage, the own checks and the whole sign-off run |
+| `make clock-report-selftest`, `vt-share-selftest` | planted faults for the clock layer, SLVT share and pin side checks |
+| `make signoff` | every stage, the own checks and the whole sign-off run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
 A stage reruns when the content of its inputs or its settings changes. Pin
 `THREADS` (8 by default), since a different thread count is a different run.
 Make `build/` a link to a folder outside the checkout if you want to keep
-results between checkouts.
+results between checkouts. The detailed router needs about 43 GB of memory on
+this tile, so run nothing large beside `make route` or `make eco`.
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus
