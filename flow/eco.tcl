@@ -74,6 +74,10 @@ foreach net [$block getNets] {
     dict set signatures [$net getName] [net_signature $net]
   }
 }
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # Repair on the extracted wires
 # The router's layers and reductions are those of the routing stage.
@@ -97,8 +101,23 @@ repair_timing -setup -setup_margin 0 -max_utilization 85 -max_iterations 2500
 hold_cells 1
 repair_timing -hold -hold_margin 5 -max_utilization 85
 hold_cells 0
+# Legalize only new and resized cells
+# Legalizing every cell after the repairs moved enough neighbours that 89,641 nets lost their
+# wires (R13), so unchanged cells are locked while the legalizer runs.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 pad_cells
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Drop the wires of every changed net
 set changed 0

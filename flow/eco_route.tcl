@@ -5,9 +5,15 @@ source [file join [file dirname [info script]] clock_tree.tcl]
 set report_dir $build_dir/reports
 read_db $build_dir/7_eco_repaired.odb
 
-# Route the changed nets
-# The router keeps every wire that the repairs left in place and stops after its first pass,
-# as in the routing stage.
+# Drop every signal wire and keep the guides
+# Routing only the changed nets stopped on pins of untouched flops without an access point
+# (DRT-1231, R13), so the router starts afresh from the global routes and stops after its first
+# pass, as in the routing stage.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set_routing_layers -signal M2-M7 -clock ${clock_trunk_bottom_layer}-${clock_trunk_top_layer}
 set drc_report $report_dir/7_eco_drc.rpt
 detailed_route \

@@ -109,3 +109,37 @@ access, now that global routing uses 28.6% of the tracks.
 Timing on the global routes, read after detailed routing, is unchanged from
 global route (-173.7 ps setup, -105.7 ps hold). The slew report shows 683 ps
 at the clock pins of ``ingress[2].link.west_write_data``.
+
+ECO
+---
+
+The ECO stage extracted the routed wires and timed them at ``SS`` and ``FF``
+with the built tree::
+
+    ECO before: worst setup slack -280.1 ps, worst hold slack -100.9 ps; violations: 1315 setup, 725 hold, 7698 slew, 1 capacitance
+    [INFO RSZ-0038] Inserted 1553 buffers in 1228 nets.
+        final |       0 |    1515 |        0 |      4 |    91 |    +0.1% |   -6.198 |      -11.1 |      -10.7 |      2 | admission.held_any\[4\]$_SDFF_PP1_/D
+        final |       3 |     185 |            0 |    +0.6% |   5.009 |   0.000 | ingress[1].link.pin_type[15]$_DFF_P_/D
+    ECO: 89641 nets to route again
+
+Setup repair took 2,767 moves from -280.1 to -6.2 ps, and hold repair left no
+endpoint below 5 ps. Legalizing the 1,738 new buffers with the one-site
+padding moved so many neighbours that 89,641 nets lost their wires, so the
+ECO's detailed route is a full route on the old guides. The next ECO should
+hold every unchanged cell in place while it legalizes, so that only new and
+resized cells move.
+
+Its first run stopped on a net type test that this OpenROAD does not support,
+fixed in commit e329445.
+
+The 7,698 slew violations include the clock pins behind the clock tree's tap
+buffers. The tap nets carry their buffers' names, and OpenSTA read the SPEF's
+node names of those nets as pins of the buffers::
+
+    [WARNING STA-1652] build/civet_xpb/7_eco_before.spef line 3554439, pin clock_hang_80605:44 not found.
+
+so the parasitics of the 126 tap nets were not read as written in the ECO's
+timing. The finishing stage
+now renames every net that shares an instance's name before it writes the
+database and the SPEF (commit cd67a12). The clock tree stage should name its
+tap nets apart from their buffers in the next run.
