@@ -22,6 +22,7 @@ R09   f942d42  clock tree trials, scratch         -64.0     n/a         -112.2 n
 R10   e7d9523  placement                          -4.1      see record  n/a    n/a        n/a   14,880 um2
 R11   e7d9523  clock tree with repair             -0.5      -0.5        -119.7 n/a        n/a   see record
 R12   3835de6  detailed route stopped, pass 2     -225.2    n/a         -137.7 0          75673 n/a
+R13   cd67a12  GDS and sign-off, without the ECO  -280.1    see record  -100.9 0          59336 see record
 ===== ======== ================================== ========= =========== ====== ========== ===== ==========
 
 Cell area from R04 on includes the tap and end cap cells. Hold is not judged
@@ -29,6 +30,8 @@ before the clock tree. The R08 figures are before the clock tree stage's
 repairs, and the R09 figures are those of the trial kept for the flow, before
 its repairs. From R11 on, WNS and TNS are with the built tree. The R12 figures
 are at global route, and its DRC count is the router's after its first pass.
+The R13 figures are on extracted wires of the routed database, which the
+failed ECO left unrepaired, and its DRC count is the router's after iteration 0.
 
 Verification runs
 -----------------

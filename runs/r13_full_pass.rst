@@ -19,7 +19,7 @@ density is 10 points above the padded share of the free rows::
     Utilization 55.9%: cells and taps 15228.1 um2, macros 11986.0 um2, core 48652.1 um2
 
 The cells now fill the strip to both ends (picture below, against
-``doc/layout_place.png`` of R10), at the cost of 18 ps of setup slack and
+the R10 picture in the README of commit 281b6ad), at the cost of 18 ps of setup slack and
 2,600 more slew buffers than R10.
 
 .. image:: r13_place.png
@@ -143,3 +143,18 @@ timing. The finishing stage
 now renames every net that shares an instance's name before it writes the
 database and the SPEF (commit cd67a12). The clock tree stage should name its
 tap nets apart from their buffers in the next run.
+
+The ECO's detailed route then stopped 7 minutes into its pass, on the pins of
+flops whose nets the repairs had not touched::
+
+    [ERROR DRT-1231] Pin pointer_manager.g_queue\[12\].u_queue.head_type\[3\]$_DFFE_PP_/D does not have access point
+    Error: eco_route.tcl, 16 DRT-1231
+
+So R13 has no ECO database. The finishing stage was run by hand on the routed
+database of the routing stage, copied to ``7_eco.odb``, with the environment
+that make gives it, and the project's own checks and the sign-off run were
+then run by hand with the Makefile's commands. Everything below is therefore
+without the ECO's repairs: the extracted timing is that of the routed database
+(-280.1 ps setup, -100.9 ps hold before repair). Commit d0cd1ce changes the
+ECO so that unchanged cells stay locked while it legalizes and its router
+starts afresh from the global routes. That version has not run.

@@ -34,7 +34,7 @@ proc block_areas {block} {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       set macros [expr {$macros + [area $master]}]
-    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
       set cells [expr {$cells + [area $master]}]
     }
   }

@@ -22,7 +22,7 @@ proc next_element {net chain} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI"} {
         lappend found $inst
-      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }

@@ -8,24 +8,27 @@ The pool is sixteen 256x64 SRAM banks written and read in a fixed rotation, and
 two 256x34 link banks with SEC-DED hold the queue links. The tile is one flat
 level, `civet_xpb`, on ASAP7 at 1.0 GHz under the 15-year long-life grade.
 
-![Placed tile, run R10](doc/layout_place.png)
+![Finished tile, run R13](doc/layout_final.png)
 
-The picture is the placed tile of run R10 (commit e7d9523), drawn by
-`flow/layout_image.py` at the end of `make place`: the 18 SRAMs in one row on
-the centre line (blue), scan flip-flops (red) and other cells (green),
-506.25 x 101.25 um.
+The picture is the finished tile of run R13 (flow of commit cd67a12, RTL of
+commit e7d9523), drawn by `flow/layout_image.py` in `make final`: the 18 SRAMs
+in one row on the centre line (blue), scan flip-flops (red) and other cells
+and fill (green), 506.25 x 101.25 um.
 
-**The tile is not signed off.** The RTL is complete and its testbench passes.
-The tile is placed, has a clock tree and routes globally without overflow,
-but the tree misses its skew and insertion targets, the first detailed route
-was stopped with 63,570 violations left in its second pass, and the GDS and
-the whole sign-off run are still open. The figures below say which run and commit gave each.
+**The tile is not signed off.** The RTL is complete, frozen at commit e7d9523,
+and its testbench passes. Run R13 took the tile from synthesis to GDS and ran
+the whole sign-off on it, but the detailed route still has 59,336 violations
+after the router's first pass, the ECO's reroute failed, so the layout has no
+timing repair on extracted wires, and the clock tree misses its skew and
+insertion targets. The figures below say which run and commit gave each, and
+`signoff/pending` lists every failing sign-off item.
 
 ## Targets and results
 
-Runs are recorded in `runs/`. The RTL of commit e7d9523 is the one placed,
-clocked and routed. Later commits changed the bench, the documents and the
-scripts of the later stages.
+Runs are recorded in `runs/`. Figures marked R13 come from the run recorded in
+`runs/r13_full_pass.rst`: the flow of commit cd67a12 on the RTL of commit
+e7d9523, with the finishing stage run on the routed database because the ECO
+stage stopped.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -36,59 +39,57 @@ scripts of the later stages.
 | Mutants, control logic | 70% | 90% (18 of 20), the two survivors unobservable at the ports | V08 |
 | RTL coverage, lines and branches | 90% | passed, 3 of 3 items | V07, CI on a clean clone (3c78548) |
 | Protocol models | no error, under 5 minutes | no error, 15 s and 122 s | V04, `make model` (33ac8ce) |
-| Size | about 50,000 placed cells, at most 100,000 | 80,639 cells after synthesis | R10 (e7d9523) |
-| Outline | 5:1 at 48% starting utilization | 506.25 x 101.25 um, 47.8% | R10 |
-| Setup at SS, 5% OCV, 6% aging, 30 ps uncertainty | 0 ps at sign-off | -0.5 ps after the clock tree, on placement wires | R11 (e7d9523) |
-| Hold at FF, FF_aged and SS | 0 ps | -119.7 ps after the clock tree's repair, at input pin registers | R11 |
-| Clock skew and insertion at SS with aging | 80 ps and 350 ps | 123.5 ps and 311.4 to 434.9 ps | R11 |
-| Max transition | 100 ps data, 50 ps clock | 584 pins over the limit after the clock tree, up to 155 ps | R11 |
-| Crossbar tracks at global route (review R8) | no overflow | no overflow | R12 (3835de6) |
-| Detailed routing | no violation | 75,673 violations after the first pass, 63,570 at 40% of the second, stopped at 45 GB of memory | R12 |
-| Constraints, taps, exceptions (early sign-off) | pass | pass | V07, `make early` in CI |
-| Floorplan and scan targets | pass | pass | V07, `make check-floorplan` in CI |
-| Scan | full scan, 8 chains | 8 chains of 2,008 or 2,009 flip-flops | R10 |
-| Scan shift simulation | every chain shifts | all 8 chains pass on the clock tree database, 96 bits each | V09, on R11 |
-| No unknown control output after reset (Icarus) | none | none in 182 cycles | `make xcheck` in CI, V07 |
-| Clock nets above the last buffer on M5 to M7 | all | not yet measured | |
-| SLVT share | at most 35% | not yet measured | |
-| Static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Size | about 50,000 placed cells, at most 100,000 | 80,639 cells after synthesis, 114,539 logic cells in the layout | R13 |
+| Outline | 5:1 at 48% starting utilization | 506.25 x 101.25 um, 47.8% | R13 |
+| Utilization of the finished layout | at most 70% | 59.9% | R13, `vt_share.tcl` |
+| Setup at SS, 5% OCV, 6% aging, 30 ps uncertainty | 0 ps at sign-off | -187.1 ps on extracted wires, no ECO | R13, finishing stage |
+| Hold at FF, FF_aged and SS | 0 ps | -107.8 ps on extracted wires, no ECO | R13 |
+| Clock skew and insertion at SS with aging | 80 ps and 350 ps | 171.9 ps and 488.7 ps | R13, `clock_report.tcl` |
+| Clock nets above the last buffer on M5 to M7 | all | 367 wires of the 380 trunk nets below M5 | R13, `clock_report.tcl` |
+| SLVT share | at most 35% | 6.4% | R13, `vt_share.tcl` |
+| Pin sides and clock pin | as planned | all 1,124 ports on their edges, `clk` 0.01 um from the north midpoint | R13, `vt_share.tcl` |
+| Global route | no overflow | no overflow, 28.6% of the tracks | R13 |
+| Detailed routing | no violation | 59,336 violations after iteration 0 | R13 |
+| Scan | full scan, 8 chains | 8 chains of 2,008 or 2,009 flip-flops | R13, `check_floorplan.tcl` |
+| No unknown control output after reset (Icarus) | none | none in 182 cycles | R13, `make xcheck` |
+| Whole sign-off run | SIGNOFF PASS | see the sign-off table below | R13 |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`, `doc/units.rst`),
 the review table (`doc/design_review.rst`, rows R1 to R18), the two Murphi
 models, the reference model and the self-checking testbench, the complete RTL
-at full size, the constraints for both modes, the grade script, synthesis, the
-floorplan, power grid and placement with scan, the four-state reset check,
-and global routing without overflow.
+at full size and its freeze, the constraints for both modes, the grade script,
+and a flow that reaches a GDS from synthesis: floorplan, power grid, placement
+with scan, clock tree, global routing without overflow, detailed routing,
+finishing and hand-off views.
 
 Open:
 
-- Detailed routing. The first pass of R12 left 75,673 violations, nearly half
-  of them on M2, and the run was stopped in its second pass when the router
-  reached 45 GB of memory. Most cells sit between x = 100 and 420 um, and the
-  ends of the strip are nearly empty (see the picture), so the centre carries
-  most wires. `runs/r12_routing.rst` lists what the next attempt changes.
-- The ECO stage, the GDS, the hand-off views and the whole sign-off run, and
-  with them hold, IR, DRC, LVS, the clock-layer report and the SLVT share.
-- The clock tree misses skew (123.5 ps) and insertion (434.9 ps). The builder's
-  register tree alone spreads 91.5 ps on this placement, and hanging the 104
-  clock gates and 18 SRAMs on it adds the rest (R09, R11). Clock slew reaches
-  155 ps where tap buffers load tree nets.
-- In the clock tree stage the SDC chose its reference register for the mean
-  clock arrival while the wire estimate was stale, so the port budgets counted
-  from a register clocked 74 ps before the mean (R11). The routing, ECO and
-  finishing stages now estimate or read wires before they source the SDC
-  again; whether that is enough has not been checked.
-- Timing repair at global route was dropped after it ran over half an hour
-  (R12). Timing is repaired once, in the ECO stage, on extracted wires.
+- Detailed routing. The router's first pass leaves 59,336 violations, 30% of
+  them on M2, and its memory grows to 42.5 GB of the machine's 47 in that
+  pass, so the flow stops there. M2 carries 273 mm of the 1,302 mm of wire
+  while M5 and M7 carry 78 mm and 3 mm, so the next run should reserve more of
+  M2 and M3 for pin access at global route (28.6% of the tracks are used).
+- The ECO. Its repairs reached -6.2 ps setup and +5.0 ps hold on the resizer's
+  estimate, but its legalization moved enough cells that 89,641 nets lost
+  their wires, and the reroute stopped on pins without access points
+  (DRT-1231). Commit d0cd1ce locks unchanged cells and reroutes from the
+  global routes, and has not run.
+- Timing on extracted wires: -187.1 ps setup, along paths of up to 20 buffers
+  from the input links to the pointer manager across the strip, and -107.8 ps
+  hold at scan inputs whose clock pins see 683 ps of slew behind one gated
+  branch.
+- The clock tree misses skew (171.9 ps) and insertion (488.7 ps), and 367
+  trunk wires run below M5. The spread placement lengthened the tree by about
+  40 ps (R13). The registers at the ports are clocked up to 55 ps from the
+  mean, and the clock tree stage's tap nets share their buffers' names (the
+  finishing stage renames them).
 - An input drains at most three owed leaves of aborted cells in a rotation,
   so with more than three superseded cells in one write window the later ones
   stop counting in Q(q) later than the specification's 4 cycles. Credits then
   return late, never early. No port test covers this timing (found while
   writing the mutant test, `runs/m01_mutants.rst`).
-- RTL freeze has not been declared, since no whole sign-off run has been made.
 - Known limits of the design are listed in the interface specification
   (section Credits: a reserve raise while a failed queue holds credits above
   its reserve holds credits until reset).
