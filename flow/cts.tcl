@@ -114,7 +114,7 @@ foreach iterm $hung_pins {
     set level 1
   }
   set tap [odb::dbInst_create $block $tap_master clock_hang_[$inst getId]]
-  set tap_net [odb::dbNet_create $block clock_hang_[$inst getId]]
+  set tap_net [odb::dbNet_create $block clock_hang_[$inst getId]_net]
   $tap_net setSigType CLOCK
   [$tap findITerm Y] connect $tap_net
   $iterm connect $tap_net
@@ -219,14 +219,16 @@ write_db $build_dir/5_cts_tree.odb
 # The margin covers the drop from placement estimates to extracted wires.
 puts [format "Clock tree: worst setup slack before repair %.1f ps, worst hold slack %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-repair_timing -setup -setup_margin 10 -max_utilization 70
+# The resizer counts the legalizer's padding as area, so its cap is 85% where the cells fill
+# about 60% of the core. At 70% the hold repair stopped with 564 endpoints failing (R13).
+repair_timing -setup -setup_margin 10 -max_utilization 85
 
 # Repair hold at SS and FF
 # The session carries SS's derates, so FF here is the aged fast corner, which bounds the fresh one.
 # The margin leaves room for the flat timing of the top.
 # A hold repair that runs out of buffers leaves the rest to the routed stages and the ECO.
 hold_cells 1
-if {[catch {repair_timing -hold -hold_margin 15 -max_utilization 70} message]} {
+if {[catch {repair_timing -hold -hold_margin 15 -max_utilization 85} message]} {
   puts "Clock tree: hold repair stopped early: $message"
 }
 hold_cells 0

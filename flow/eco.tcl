@@ -82,7 +82,7 @@ foreach inst [$block getInsts] {
 # Repair on the extracted wires
 # The router's layers and reductions are those of the routing stage.
 set_routing_layers -signal M2-M7 -clock ${clock_trunk_bottom_layer}-${clock_trunk_top_layer}
-foreach {layer reduction} {M2 0.25 M3 0.15 M4 0.0 M5 0.0 M6 0.0 M7 0.0} {
+foreach {layer reduction} {M2 0.45 M3 0.3 M4 0.0 M5 0.0 M6 0.0 M7 0.0} {
   set_global_routing_layer_adjustment $layer $reduction
 }
 remove_fillers

@@ -32,14 +32,16 @@ dict for {net entry} [clock_nets] {
 puts "Routing: signals on M2-M7, $trunk_count clock trunk nets on ${clock_trunk_bottom_layer}-${clock_trunk_top_layer}"
 
 # Reserve routing room by layer
-# M2 and M3 serve the cells' pins, so they keep a quarter and a sixth of their tracks for access.
+# M2 and M3 serve the cells' pins, so they keep about half and a third of their tracks for access.
 # The horizontal layers carry the write broadcast and the crossbar along the strip, and all of
 # them cross the centre, where the link banks block M2 to M4 over the macro row height. With
 # reductions of 0.5 to 0.15 the trial on the placement alone overflowed there (R07), and with
 # 0.35 to 0.05 the built tree and its hold buffers still overflowed after 44 extra rounds (R12),
-# so M4 to M7 give up only what the power straps and vias take.
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.15
+# so M4 to M7 give up only what the power straps and vias take. With 0.25 and 0.15 on M2 and M3
+# the first detailed pass left 30% of its 59,336 violations on M2 (R13), and 0.45 and 0.3 cut
+# M2's demand by a quarter at global route without overflow.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.0
 set_global_routing_layer_adjustment M6 0.0
