@@ -97,8 +97,8 @@ recorded in the runs folder.
      - The first level runs along the macro row on M6 over the macros.
        Outputs 0 to 3 are in the west half and 4 to 7 in the east half.
      - Global-route trial after placement
-     - No overflow at global route on the clocked tile, after the
-       trials of R07 and R12 (see R12)
+     - No overflow at global route on the clocked tile, 28.6% of the tracks
+       used (R13)
    * - R9
      - The plan put the macro pins on a short side. They are all on the 42 um
        west side on M4, so pairs facing on short sides would need 882 um of
@@ -124,7 +124,8 @@ recorded in the runs folder.
      - The budget is 800 ps of fresh delay between nearby registers and
        750 ps between distant clock taps.
      - Placed timing at ``SS``
-     - -0.5 ps after the clock tree, on placement wires (R11)
+     - Failed: -187.1 ps on extracted wires of the routed tile without the
+       ECO's repairs (R13)
    * - R12
      - The macros' Liberty gives about 2.8 mW each at 1 GHz, above the 2.0 and
        1.0 mW estimates, and a macro power setting in the power check would add

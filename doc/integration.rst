@@ -3,9 +3,9 @@ Civet-XPB integration notes
 
 Civet-XPB is one flat block, ``civet_xpb``, placed 32 times in the fabric. The
 ingress processors abut its north edge, and the output links and their
-arbiters meet its south edge. The figures here are planned. No layout of the
-tile exists yet, so it is not signed off, and the hand-off views below will
-supersede this page once they are built.
+arbiters meet its south edge. The tile is laid out but not signed off, so
+the figures here are planned, and the hand-off views below will supersede
+this page once the tile is signed off.
 
 Outline and pins
 ----------------
@@ -109,7 +109,9 @@ The tile has eight scan chains from ``scan_in[c]`` at the west end to
 ``scan_mode`` both high. In functional mode both must be low. ``scan_mode``
 bypasses the reset synchronizer, so ``rst_n`` acts directly during test. The two
 synchronizer flip-flops are not on a chain and the SRAMs are not tested by scan.
-The chain lengths will be given by the scan insertion run.
+Chains 0 to 6 hold 2,008 flip-flops and chain 7 holds 2,009 (run R13). The
+scan flip-flops have an inverting output, so a chain of odd length inverts the
+shifted data.
 
 Supply
 ------
@@ -124,18 +126,19 @@ typical-only model. No figure for the standard cells exists yet.
 Hand-off views
 --------------
 
-The Makefile will build these views from the routed database. None has been
-built yet.
+``make final`` builds these views in ``build/civet_xpb/views`` from the routed
+database. They were first built in run R13, from a layout that is not signed
+off, so treat them as previews.
 
 =================== =================================================== =========
 View                Contents                                            Status
 =================== =================================================== =========
-GDS                 Layout of the tile with the SRAM macros              Planned
-LEF                 Outline, pins, obstructions, M9 supply pins          Planned
-Liberty             Port timing of the tile at ``SS``, ``TT``, ``FF``    Planned
+GDS                 Layout of the tile, SRAM macros as black boxes       Preview
+LEF                 Outline, pins, obstructions, M9 supply pins          Preview
+Liberty             Port timing of the tile at ``SS``, ``TT``, ``FF``    Preview
                     and ``FF_aged``
-Netlist             Final Verilog netlist with the scan chains           Planned
-SPEF                Extracted parasitics of the routed tile              Planned
-SDC                 ``func`` and ``shift`` constraints with the port     Planned
+Netlist             Final Verilog netlist with the scan chains           Preview
+SPEF                Extracted parasitics of the routed tile              Preview
+SDC                 ``func`` and ``shift`` constraints with the port     Preview
                     budgets above
 =================== =================================================== =========

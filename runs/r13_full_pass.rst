@@ -158,3 +158,82 @@ without the ECO's repairs: the extracted timing is that of the routed database
 (-280.1 ps setup, -100.9 ps hold before repair). Commit d0cd1ce changes the
 ECO so that unchanged cells stay locked while it legalizes and its router
 starts afresh from the global routes. That version has not run.
+
+Finishing
+---------
+
+::
+
+    Final: renamed 126 nets that share an instance's name
+    stream: wrote build/civet_xpb/8_final.gds with 191 cells
+    Final: worst setup slack -187.1 ps, worst hold slack -107.8 ps on extracted wires, report in build/civet_xpb/reports/8_final_timing.rpt
+
+The worst setup path runs from an input link's enqueue register to a queue's
+head address in the pointer manager, through 20 cells, 13 of them buffers
+that the slew repair put on the long wires of the spread placement::
+
+    Startpoint: ingress[3].link.enqueue_queue[0]$_SDFF_PP0_
+    Endpoint: pointer_manager.g_queue[25].u_queue.head_address[1]$_DFFE_PP_
+                          407.2  407.2   clock network delay (propagated)
+                         1490.3   data arrival time
+                          322.4 1322.4   clock network delay (propagated)
+                         -187.1   slack (VIOLATED)
+
+The worst hold path is a scan input behind one HB4xp67, whose capture clock
+arrives 183 ps after the launch clock and whose clock pin sees 683 ps of
+slew, which raises the flop's hold time to 46.4 ps::
+
+    Startpoint: bank_data[501]$_DFF_P_
+    Endpoint: ingress[2].link.west_write_data[4]$_DFF_P_
+                        305.7  305.7   clock network delay (propagated)
+                        488.7  488.7   clock network delay (propagated)
+                         46.4  533.0   library hold time
+                         -107.8   slack (VIOLATED)
+
+The project's own checks
+------------------------
+
+Run by hand with the Makefile's commands on ``8_final.odb``:
+
+======================= ======== =====================================================
+Check                   Result   Figures
+======================= ======== =====================================================
+``check_floorplan.tcl`` pass     59.9% utilization, 8 chains of 2,008 and 2,009
+``vt_share.tcl``        pass     6.4% SLVT, 59.9% utilization, every port on its edge
+``clock_report.tcl``    fail     skew 171.9 ps, insertion 488.7 ps, 367 trunk wires below M5
+``xcheck.sh``           pass     182 cycles, no unknown control output
+``scan_shift.sh``       pass     8 chains of 2,008 and 2,009, 96 bits each
+======================= ======== =====================================================
+
+The floorplan check first failed at 96.5% utilization, since it counted the
+fill cells, and the scan trace first stopped at the first chain's first hold
+buffer, an HB4xp67, since it followed only BUF cells. Both scripts were fixed
+in commit 16f7eee and run again.
+
+The scan shift simulation traced the eight chains in the final netlist and
+shifted 2,105 cycles::
+
+    scan: lengths +chain0=2008 +chain1=2008 +chain2=2008 +chain3=2008 +chain4=2008 +chain5=2008 +chain6=2008 +chain7=2009
+    SCAN PASS
+
+and with one flip-flop's scan enable tied low (``tests/cases/scan_se_tied.sh``)
+it failed as it must.
+
+Global-route trials for the next run
+------------------------------------
+
+Two settings that reserve more of M2 and M3 were tried on the R13 clock tree
+database in scratch sessions, at global route only. Demand is in the global
+router's units.
+
+=============================================== ============ ======= ======= ======= ======= ===========
+Reductions, M2 / M3 / M4 to M7                  Extra rounds M2      M3      M5      M7      Wire length
+=============================================== ============ ======= ======= ======= ======= ===========
+0.25 / 0.15 / 0 (R13)                           10           521,190 579,491 133,169 4,369   1,491 mm
+0.45 / 0.3 / 0                                  14           396,183 553,230 186,881 10,644  1,522 mm
+0.5 / 0.35 / 0.1                                41           393,494 546,269 227,301 40,163  1,584 mm
+=============================================== ============ ======= ======= ======= ======= ===========
+
+Both ended without overflow. The second cuts M2's demand by a quarter for 2%
+more wire, and is the setting for the next detailed route. Neither was routed
+in detail.
