@@ -237,3 +237,59 @@ Reductions, M2 / M3 / M4 to M7                  Extra rounds M2      M3      M5 
 Both ended without overflow. The second cuts M2's demand by a quarter for 2%
 more wire, and is the setting for the next detailed route. Neither was routed
 in detail.
+
+Sign-off run
+------------
+
+``signoff run signoff/civet_xpb.toml -j 6 --record`` on the R13 files, from
+15:50 while the finishing stage wrote its views, both modes and all four
+corners. Each check's line as the command printed it:
+
+=============== ======== ==========================================================================
+Check           Verdict  What failed, or the figure
+=============== ======== ==========================================================================
+lock            pass     2 of 2
+size            pass     2 of 2
+structure       pass     6 of 6
+design          pass     14 of 14
+equiv           pass     6 of 6, final against synthesized netlist, with scan_en and scan_mode at 0
+lvs             fail     3,307 shorts traced in the GDS (``clk`` to net3263, VDD to VSS and others)
+placement       pass     4 of 4
+crossings       pass     4 of 4
+grid            pass     7 of 7
+coverage        pass     3 of 3
+bench           pass     15 of 15
+gatesim         pass     24 of 24, synthesized and final netlists
+macros          pass     11 of 11
+power           pass     3 of 3
+parasitics      pass     4 of 4
+electrical      fail     slew at 7,840 pins at SS (670 ps at clock pins behind a cloned gate), 1 load
+slack           fail     setup -187.1 ps (SS), hold -107.8 ps (SS) to -62.7 ps (TT), pulse width -115.9 ps
+corners         pass     20 of 20
+drc             fail     18 of 21 rules broken in 113 of 561 windows, most on M4 at x = 380 to 390 um
+mutants         pass     2 of 2 (30 of 30 and 18 of 20)
+rtl             fail     3,489 registers unmatched by name, 9 paired wrongly, 96 macro inputs, 3 outputs
+exceptions      pass     3 of 3
+constrained     pass     19 of 19
+clocks          fail     clock pin slew 435.6 ps at TT (limit 50), the port registers' arrivals pass
+sdc             pass     22 of 22
+ir              pass     2 of 2, 1.97% on VDD and 2.13% on VSS (limit 3%)
+antenna         n/a      the kit has no antenna rules
+=============== ======== ==========================================================================
+
+Every failure but ``rtl`` follows from the unfinished route, the missing ECO or
+the cloned clock gates. The tree builder cloned the clock gates of the four
+input links' west write registers, and the clones' outputs drive their flops
+with no tree beneath them, so their clock pins see 435 to 670 ps of slew. That
+raises those flops' hold times, breaks their pulse width and shows in every
+slew item.
+
+The ``rtl`` check pairs registers by name. Synthesis named some registers of
+``admission.excess`` and other arrays with other indices than the check's own
+reading of the RTL (``admission.excess[0][100]`` in the netlist), so 720
+registers of the RTL and 512 of the netlist have no partner, and nine are
+paired wrongly. The final netlist is proved equal to the synthesized one, and
+the bench passes on both, but the RTL to netlist comparison is not complete
+until synthesis keeps the array indices as the check reads them.
+
+Each failing item is in ``signoff/pending`` with its reason.

@@ -52,7 +52,19 @@ stage stopped.
 | Detailed routing | no violation | 59,336 violations after iteration 0 | R13 |
 | Scan | full scan, 8 chains | 8 chains of 2,008 or 2,009 flip-flops | R13, `check_floorplan.tcl` |
 | No unknown control output after reset (Icarus) | none | none in 182 cycles | R13, `make xcheck` |
-| Whole sign-off run | SIGNOFF PASS | see the sign-off table below | R13 |
+| Static IR drop | 3% per rail | 1.97% on VDD, 2.13% on VSS | R13, sign-off run |
+| Whole sign-off run | SIGNOFF PASS | not signed off, see below | R13 |
+
+The whole sign-off run on the R13 layout (`signoff run signoff/civet_xpb.toml
+-j 6 --record`, both modes, four corners) passed lock, size, structure, design,
+equiv, placement, crossings, grid, coverage, bench, gatesim, macros, power,
+parasitics, corners, mutants, exceptions, constrained, sdc and ir. It failed
+lvs (3,307 shorts), drc, electrical and clocks (clock pin slew behind cloned
+clock gates), slack (setup -187.1 ps, hold -107.8 ps, pulse width) and rtl
+(registers of some arrays named apart from the RTL). Its routing check was
+still running, strip by strip, when these figures were written. Every failing
+item is listed in `signoff/pending`, and `runs/r13_full_pass.rst` gives each
+check's line.
 
 ## What is closed and what is open
 
