@@ -134,7 +134,7 @@ recorded in the runs folder.
      - No macro power is added, because the Liberty figures cover the
        estimates. The straps over each macro carry at least 4 mA.
      - Sign-off power and IR
-     - Not yet run
+     - Passed: 98.4 mW on the workload, 1.97% and 2.13% static drop (R13)
    * - R13
      - ``rst_n`` falls just before a clock edge. The synchronizer clears
        asynchronously, so its output falls at any time into the data inputs

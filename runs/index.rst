@@ -50,6 +50,10 @@ V08         50f0df1  ``make test`` with the bench's window-chain case: bench, co
 V09         50f0df1  ``make scan-shift`` on the R11 database: SCAN PASS, 8 chains, and the planted tied scan enable fails
 =========== ======== ==================================================================
 
+``signoff.csv`` is written by ``signoff run signoff/civet_xpb.toml --record``
+(``make signoff SIGNOFF_ARGS=--record``), and holds the main figures of the
+last recorded whole run, R13.
+
 The mutant record is in ``m01_mutants.rst``. V05 traced the eight chains from
 ``scan_in`` to ``scan_out`` through the placed netlist (2,007, 2,007, 2,008,
 2,007, 2,007, 2,008, 2,007 and 2,008 flip-flops), shifted 96 bits into each

@@ -241,9 +241,15 @@ in detail.
 Sign-off run
 ------------
 
-``signoff run signoff/civet_xpb.toml -j 6 --record`` on the R13 files, from
-15:50 while the finishing stage wrote its views, both modes and all four
-corners. Each check's line as the command printed it:
+``signoff run signoff/civet_xpb.toml -j 6 --record`` on the R13 files, started
+while the finishing stage wrote its views, both modes and all four corners.
+It took 80 minutes, most of them in the routing check, and ended::
+
+    figures: bench_throughput_pct=100 bench_first_beat_cycles=4 synth_cells=80621 die_area_um2=51258 core_area_um2=48652 cell_area_um2=16980 wire_length_um=1.3016e+06 power_mw=98.428 period_ns=1 setup_slack_ns=-0.18705 hold_slack_ns=-0.10783 ...
+    SIGNOFF FAIL civet_xpb (not signed off): 21 passed; failed: rtl, routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff/pending`` did not exist when the run started, so the verdict is
+FAIL and not OPEN. Each check's result:
 
 =============== ======== ==========================================================================
 Check           Verdict  What failed, or the figure
@@ -275,6 +281,10 @@ clocks          fail     clock pin slew 435.6 ps at TT (limit 50), the port regi
 sdc             pass     22 of 22
 ir              pass     2 of 2, 1.97% on VDD and 2.13% on VSS (limit 3%)
 antenna         n/a      the kit has no antenna rules
+routing         fail     58,917 rule markers, 9,410 shorts in the trace, 0 of 114,976 nets open
+goals           pass     throughput 100%, first beat 4 cycles
+levels, faults  n/a      no hardened block, no planted fault listed
+record          n/a      15 figures written to ``runs/signoff.csv``
 =============== ======== ==========================================================================
 
 Every failure but ``rtl`` follows from the unfinished route, the missing ECO or

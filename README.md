@@ -59,12 +59,13 @@ The whole sign-off run on the R13 layout (`signoff run signoff/civet_xpb.toml
 -j 6 --record`, both modes, four corners) passed lock, size, structure, design,
 equiv, placement, crossings, grid, coverage, bench, gatesim, macros, power,
 parasitics, corners, mutants, exceptions, constrained, sdc and ir. It failed
-lvs (3,307 shorts), drc, electrical and clocks (clock pin slew behind cloned
-clock gates), slack (setup -187.1 ps, hold -107.8 ps, pulse width) and rtl
-(registers of some arrays named apart from the RTL). Its routing check was
-still running, strip by strip, when these figures were written. Every failing
-item is listed in `signoff/pending`, and `runs/r13_full_pass.rst` gives each
-check's line.
+lvs (3,307 shorts), routing (58,917 rule markers, no open net), drc,
+electrical and clocks (clock pin slew behind cloned clock gates), slack (setup
+-187.1 ps, hold -107.8 ps, pulse width) and rtl (registers of some arrays named
+apart from the RTL), and ended in SIGNOFF FAIL. It gave 98.4 mW on its
+workload. Every failing item is listed in `signoff/pending`, and
+`runs/r13_full_pass.rst` gives each check's line. `runs/signoff.csv` holds the
+run's main figures, written by the sign-off command's `--record`.
 
 ## What is closed and what is open
 
