@@ -303,3 +303,26 @@ the bench passes on both, but the RTL to netlist comparison is not complete
 until synthesis keeps the array indices as the check reads them.
 
 Each failing item is in ``signoff/pending`` with its reason.
+
+ECO trial on the R13 route
+--------------------------
+
+The ECO of commit d0cd1ce, with the reductions of commit a0f60f4, was run by
+hand on the R13 routed database after the sign-off run. Its repairs came out
+as in the first attempt (-6.2 ps setup, +5.0 ps hold on the resizer's
+estimates). With unchanged cells locked, legalization moved 6,003 um in all
+(22.7 um at most), and the changed nets fell from 89,641 to 8,968::
+
+    ECO: 8968 nets to route again
+    Wrote build/civet_xpb/7_eco_repaired.odb
+
+Its router then dropped every signal wire and routed from the global routes,
+up to iteration 0, in a session of its own, and wrote ``7_eco.odb``::
+
+    [INFO DRT-0199]   Number of violations = 58206.
+    ECO: 43405 DRC violations, report in build/civet_xpb/reports/7_eco_drc.rpt
+    Wrote build/civet_xpb/7_eco.odb
+
+So the ECO now runs through, with 1.9% fewer violations than the routing
+stage. The finishing stage and the sign-off run were not repeated on it, so
+its extracted timing is not known, and the R13 figures above stand.

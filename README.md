@@ -82,22 +82,31 @@ Open:
 - Detailed routing. The router's first pass leaves 59,336 violations, 30% of
   them on M2, and its memory grows to 42.5 GB of the machine's 47 in that
   pass, so the flow stops there. M2 carries 273 mm of the 1,302 mm of wire
-  while M5 and M7 carry 78 mm and 3 mm, so the next run should reserve more of
-  M2 and M3 for pin access at global route (28.6% of the tracks are used).
-- The ECO. Its repairs reached -6.2 ps setup and +5.0 ps hold on the resizer's
-  estimate, but its legalization moved enough cells that 89,641 nets lost
-  their wires, and the reroute stopped on pins without access points
-  (DRT-1231). Commit d0cd1ce locks unchanged cells and reroutes from the
-  global routes, and has not run.
+  while M5 and M7 carry 78 mm and 3 mm. Commit a0f60f4 reserves about half of
+  M2 and a third of M3 at global route, which cut M2's demand by a quarter
+  without overflow in a trial, and has not been routed in detail.
+- The ECO. In R13 its repairs reached -6.2 ps setup and +5.0 ps hold on the
+  resizer's estimate, but its legalization moved enough cells that 89,641
+  nets lost their wires, and the reroute stopped on pins without access points
+  (DRT-1231). With commit d0cd1ce, which locks unchanged cells and reroutes
+  from the global routes, a trial on the R13 route changed 8,968 nets and
+  wrote `7_eco.odb` with 58,206 router violations. The finishing stage and the
+  sign-off run have not been repeated on it, so its extracted timing is not
+  known.
 - Timing on extracted wires: -187.1 ps setup, along paths of up to 20 buffers
   from the input links to the pointer manager across the strip, and -107.8 ps
-  hold at scan inputs whose clock pins see 683 ps of slew behind one gated
-  branch.
+  hold at scan inputs whose clock pins see 670 ps of slew.
 - The clock tree misses skew (171.9 ps) and insertion (488.7 ps), and 367
   trunk wires run below M5. The spread placement lengthened the tree by about
-  40 ps (R13). The registers at the ports are clocked up to 55 ps from the
-  mean, and the clock tree stage's tap nets share their buffers' names (the
-  finishing stage renames them).
+  40 ps (R13). The tree builder cloned the clock gates of the input links'
+  west write registers and left the clones without a tree, which gives the
+  670 ps of clock slew, the pulse width misses and most slew items of the
+  sign-off run. The register arrivals at the ports passed the sign-off's
+  clocks check.
+- The sign-off's RTL comparison pairs registers by name, and synthesis names
+  some registers of arrays (`admission.excess`) with other indices, so 3,489
+  registers are unmatched. The final netlist is proved equal to the
+  synthesized one, and the bench passes on both netlists.
 - An input drains at most three owed leaves of aborted cells in a rotation,
   so with more than three superseded cells in one write window the later ones
   stop counting in Q(q) later than the specification's 4 cycles. Credits then
