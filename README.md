@@ -126,7 +126,7 @@ It runs the sign-off command on the lock, the design, the testbench (12 runs),
 the mutants and coverage. Continuous integration runs `.ci/run`, which adds the
 four-state reset check, the flow through placement without the slow repairs,
 the floorplan check, the planted Vt and pin side faults and the early sign-off
-run. It passed on a clean clone at commit 0c7209a in 25 minutes.
+run. It passed on clean clones at commits 0c7209a (25 minutes) and c95a23b.
 
 | Target | What it does |
 |---|---|
