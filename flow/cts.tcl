@@ -41,6 +41,19 @@ foreach iterm $hung_pins {
 }
 puts "Clock tree: [llength $gated_nets] gated nets, [llength $hung_pins] gate and SRAM clock pins taken off [$clock_net getName]"
 
+# Hold the clock gates in place while the tree is built
+# The tree builder clones a gate whose registers lie a long wire apart and gives each clone a new
+# output net, but builds a tree only under the nets that -clk_nets names. In R13 it cloned the
+# west write gates of the four input links, and the clones' registers got no tree (670 ps of clock
+# slew at sign-off). It neither clones nor moves a gate whose placement is fixed.
+set held_gates {}
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held_gates $inst
+  }
+}
+
 # Build the register tree and the trees under the gates
 # The builder's top levels split the strip east and west from the root along the centre line, so
 # they form the spine, and its lower levels tap it for each cluster of registers. LVT buffers only.
@@ -53,6 +66,14 @@ clock_tree_synthesis \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
   -repair_clock_nets
+foreach inst $held_gates {
+  $inst setPlacementStatus PLACED
+}
+set clones [lmap inst [$block getInsts] {if {[is_clock_gate $inst] && [string match clone_* [$inst getName]]} {$inst getName} else continue}]
+puts "Clock tree: [llength $held_gates] clock gates held in place, [llength $clones] cloned"
+if {[llength $clones] > 0} {
+  error "Clock tree: the tree builder cloned clock gates ($clones), whose outputs it leaves without a tree"
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree_figures "of the registers" $report_dir/5_cts_clock.rpt
@@ -67,14 +88,6 @@ report_clock_tree_figures "of the registers" $report_dir/5_cts_clock.rpt
 set leaf_buffers [find_leaf_buffers [list $clock_net]]
 set tap_master [$db findMaster BUFx4f_ASAP7_75t_L]
 
-# Add the gates that the tree builder cloned to split their loads
-# A clone copies the gate's pins as they were, with the clock input taken off.
-foreach inst [$block getInsts] {
-  set input [$inst findITerm CLK]
-  if {[is_clock_gate $inst] && [$input getNet] eq "NULL" && [lsearch -exact $hung_pins $input] < 0} {
-    lappend hung_pins $input
-  }
-}
 set hung [dict create]
 foreach iterm $hung_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
