@@ -26,6 +26,95 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
+# Split the clock gates whose registers lie in groups far apart
+# The west write registers of each input link stand in two groups about 185 um apart (R14 trial):
+# one gate's tree over both reached its registers 340 ps after the others. Sorted along the
+# strip, a gate's registers split wherever two neighbours are 30 um or more apart. The group
+# nearest the gate keeps it, and each other group gets a copy of the gate, with the same enable
+# and test pins, at the group's centre and on a clock net of its own. The tree builder would make
+# such copies itself, but builds no tree under them (see below).
+set dbu [$block getDbUnitsPerMicron]
+set split_gap [expr {30 * $dbu}]
+set split_count 0
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![is_clock_gate $inst]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach term [$output getITerms] {
+    if {[$term isInputSignal]} {
+      lassign [$term getAvgXY] found x y
+      lappend sinks [list $x $y $term]
+    }
+  }
+  set groups {}
+  set group {}
+  set last ""
+  foreach sink [lsort -integer -index 0 $sinks] {
+    if {$last ne "" && [lindex $sink 0] - $last >= $split_gap} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+    set last [lindex $sink 0]
+  }
+  lappend groups $group
+  if {[llength $groups] < 2} {
+    continue
+  }
+  lassign [[$inst findITerm GCLK] getAvgXY] found gate_x gate_y
+  set centres {}
+  set kept 0
+  set best ""
+  foreach group $groups {
+    set xs [lmap sink $group {lindex $sink 0}]
+    set ys [lmap sink $group {lindex $sink 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set kept [llength $centres]
+    }
+    lappend centres [list $x $y]
+  }
+  set number 0
+  foreach group $groups centre $centres {
+    if {$number == $kept} {
+      incr number
+      continue
+    }
+    set name "[$inst getName]_split_$number"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+      }
+    }
+    set copy_net [odb::dbNet_create $block "[$output getName]_split_$number"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach sink $group {
+      set term [lindex $sink 2]
+      $term disconnect
+      $term connect $copy_net
+    }
+    lassign $centre x y
+    $copy setLocation [expr {$x - $x % [$site getWidth]}] [expr {$y - $y % [$site getHeight]}]
+    $copy setPlacementStatus PLACED
+    lappend gated_nets [$copy_net getName]
+    puts "Clock tree: [llength $group] registers of [$inst getName] moved to $name at [expr {$x / $dbu}], [expr {$y / $dbu}] um"
+    incr split_count
+    incr number
+  }
+}
+puts "Clock tree: $split_count clock gate copies for register groups far from their gate"
+
 # Take the gates and SRAMs off the clock
 # The tree builder would put both on a tree of their own, clocked well ahead of the flops, and
 # then pad the register tree to match. They are hung on the register tree once it is built.
