@@ -20,6 +20,14 @@ puts "synth: reading $::env(RTL_FILES)"
 read_slang --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# Keep register arrays as registers, element by element
+# Left to the synth script, an array's write ports are merged into wide ones and its words widened,
+# and its registers are then named by the wide word (admission.excess[0][100]), not by the array's
+# element and bit as the RTL reads (admission.excess[11][1]): sign-off's RTL comparison could not
+# pair 3,489 registers so (R13). Mapped here without widening, each element keeps its own name.
+yosys proc
+yosys memory -nowiden
+
 # Drop assertions and prints, which have no gates
 chformal -remove
 delete t:\$print
