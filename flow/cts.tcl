@@ -115,6 +115,22 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "Clock tree: $split_count clock gate copies for register groups far from their gate"
 
+# Use fast clock gates
+# The RTL instantiates the kit's smallest RVT gate. Driving the tree under it, that gate made its
+# registers so late that 25 of the gates were still 27 to 86 ps behind the free registers when fed
+# from the root net (trial on the R14 placement). Each gate becomes the SLVT gate of three times
+# the drive, which has the same pins and function. In the same trial the clock then reached the
+# registers at 308 to 404 ps (skew 96 ps), against 336 to 455 ps with the RTL's gates.
+set gate_master [$db findMaster ICGx3_ASAP7_75t_SL]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst] && [$inst getMaster] ne $gate_master} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+puts "Clock tree: $swapped clock gates now [$gate_master getName]"
+
 # Take the gates and SRAMs off the clock
 # The tree builder would put both on a tree of their own, clocked well ahead of the flops, and
 # then pad the register tree to match. They are hung on the register tree once it is built.
