@@ -164,15 +164,17 @@ foreach inst [$block getInsts] {
 # they form the spine, and its lower levels tap it for each cluster of registers. SLVT buffers
 # only: with LVT ones the registers were clocked at 421 ps on average at SS, with SLVT at 372 ps,
 # and the skew stayed at 118 ps (trial on the R14 placement). The tree's 1,404 buffers and the
-# 129 taps join the SLVT share.
+# 129 taps join the SLVT share. Leaf clusters of at most 16 registers within 25 um cut the free
+# registers' skew from 82 to 63 ps, and the whole tree's from 96 to 80 ps (trials on the R14
+# placement with the gates below); -balance_levels changed nothing.
 # The net names go over as a plain string, since a Tcl list would escape the generated names.
 clock_tree_synthesis \
   -clk_nets [join [concat [list [$clock_net getName]] $gated_nets]] \
   -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -sink_clustering_enable \
-  -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 25 \
   -repair_clock_nets
 foreach inst $held_gates {
   $inst setPlacementStatus PLACED
