@@ -23,6 +23,7 @@ R10   e7d9523  placement                          -4.1      see record  n/a    n
 R11   e7d9523  clock tree with repair             -0.5      -0.5        -119.7 n/a        n/a   see record
 R12   3835de6  detailed route stopped, pass 2     -225.2    n/a         -137.7 0          75673 n/a
 R13   cd67a12  GDS and sign-off, without the ECO  -280.1    see record  -100.9 0          59336 see record
+R14   3b85bcc  GDS, ECO and sign-off              -141.1    -32,453.4   -11.2  0          48122 see record
 ===== ======== ================================== ========= =========== ====== ========== ===== ==========
 
 Cell area from R04 on includes the tap and end cap cells. Hold is not judged
@@ -32,6 +33,9 @@ its repairs. From R11 on, WNS and TNS are with the built tree. The R12 figures
 are at global route, and its DRC count is the router's after its first pass.
 The R13 figures are on extracted wires of the routed database, which the
 failed ECO left unrepaired, and its DRC count is the router's after iteration 0.
+The R14 figures are on extracted wires of the finished layout, after the ECO,
+and its DRC count is the ECO router's after iteration 0 (the routing stage's
+first pass left 46,575).
 
 Verification runs
 -----------------
@@ -48,6 +52,7 @@ V06         c0b6bd8  ``make test``: lock, design, bench (12 runs) and mutants PA
 V07         3c78548  CI on a clean clone: ``make test`` with coverage, xcheck, placement, early: CI PASS in 29 minutes, coverage 3 of 3
 V08         50f0df1  ``make test`` with the bench's window-chain case: bench, coverage PASS, mutants 30 of 30 and 18 of 20
 V09         50f0df1  ``make scan-shift`` on the R11 database: SCAN PASS, 8 chains, and the planted tied scan enable fails
+V10         61459c4  ``signoff run --only rtl`` on the floorplan database of this synthesis (scratch configuration): PASS, 7 of 7, 2 points on random cycles
 =========== ======== ==================================================================
 
 ``signoff.csv`` is written by ``signoff run signoff/civet_xpb.toml --record``
