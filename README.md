@@ -127,7 +127,7 @@ the mutants and coverage. Continuous integration runs `.ci/run`, which adds the
 four-state reset check, the flow through placement without the slow repairs,
 the floorplan check, the planted Vt and pin side faults and the early sign-off
 run. It passed on clean clones at commits 0c7209a (25 minutes), c95a23b and
-502a7c0 (37 minutes beside a sign-off run).
+502a7c0 (28 minutes beside a sign-off run).
 
 | Target | What it does |
 |---|---|
