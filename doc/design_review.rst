@@ -97,8 +97,8 @@ recorded in the runs folder.
      - The first level runs along the macro row on M6 over the macros.
        Outputs 0 to 3 are in the west half and 4 to 7 in the east half.
      - Global-route trial after placement
-     - No overflow at global route on the clocked tile, 28.6% of the tracks
-       used (R13)
+     - No overflow at global route on the clocked tile, 31.3% of the tracks
+       used (R14)
    * - R9
      - The plan put the macro pins on a short side. They are all on the 42 um
        west side on M4, so pairs facing on short sides would need 882 um of
@@ -124,8 +124,8 @@ recorded in the runs folder.
      - The budget is 800 ps of fresh delay between nearby registers and
        750 ps between distant clock taps.
      - Placed timing at ``SS``
-     - Failed: -187.1 ps on extracted wires of the routed tile without the
-       ECO's repairs (R13)
+     - Failed: -141.1 ps on extracted wires of the finished tile after the
+       ECO, the worst paths launched late by clock skew (R14)
    * - R12
      - The macros' Liberty gives about 2.8 mW each at 1 GHz, above the 2.0 and
        1.0 mW estimates, and a macro power setting in the power check would add
@@ -134,7 +134,7 @@ recorded in the runs folder.
      - No macro power is added, because the Liberty figures cover the
        estimates. The straps over each macro carry at least 4 mA.
      - Sign-off power and IR
-     - Passed: 98.4 mW on the workload, 1.97% and 2.13% static drop (R13)
+     - Passed: 99.9 mW on the workload, 2.78% and 2.89% static drop (R14)
    * - R13
      - ``rst_n`` falls just before a clock edge. The synchronizer clears
        asynchronously, so its output falls at any time into the data inputs

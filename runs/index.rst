@@ -57,7 +57,7 @@ V10         61459c4  ``signoff run --only rtl`` on the floorplan database of thi
 
 ``signoff.csv`` is written by ``signoff run signoff/civet_xpb.toml --record``
 (``make signoff SIGNOFF_ARGS=--record``), and holds the main figures of the
-last recorded whole run, R13.
+last recorded whole run, R14.
 
 The mutant record is in ``m01_mutants.rst``. V05 traced the eight chains from
 ``scan_in`` to ``scan_out`` through the placed netlist (2,007, 2,007, 2,008,

@@ -243,5 +243,61 @@ Sign-off run
 ------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran the project's own checks above and
-then ``signoff run signoff/civet_xpb.toml -j 8 --record``. Its results are
-added to this record when it ends.
+then ``signoff run signoff/civet_xpb.toml -j 8 --record``, both modes and all
+four corners, beside the start of the next run and a CI clone. It took 88
+minutes and ended::
+
+    figures: bench_throughput_pct=100 bench_first_beat_cycles=4 synth_cells=80621 die_area_um2=51258 core_area_um2=48652 cell_area_um2=17458 wire_length_um=1.3378e+06 power_mw=99.92 period_ns=1 setup_slack_ns=-0.14113 hold_slack_ns=-0.011195 timed_endpoints=68525 exceptions=8 excepted_endpoints=72 max_delays_ns=11
+    SIGNOFF FAIL civet_xpb (not signed off): 21 passed; failed: slack, clocks; open: rtl, routing, drc, lvs, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The verdict is FAIL and not OPEN for two reasons that ``signoff/pending`` did
+not cover: the pulse width misses of R13 are gone, so their pending row had to
+be removed, and two port registers now miss the port skew. Both are dealt with
+in ``signoff/pending`` at this commit. Each check's result:
+
+=============== ======== ==========================================================================
+Check           Verdict  What failed, or the figure
+=============== ======== ==========================================================================
+lock            pass     2 of 2
+size            pass     2 of 2
+structure       pass     6 of 6
+design          pass     14 of 14
+equiv           pass     6 of 6, final against synthesized netlist, with scan_en and scan_mode at 0
+lvs             open     2,478 shorts traced in the GDS (R13: 3,307)
+placement       pass     4 of 4
+bench           pass     15 of 15
+coverage        pass     3 of 3
+gatesim         pass     24 of 24, synthesized and final netlists
+crossings       pass     4 of 4
+grid            pass     7 of 7
+drc             open     19 of 22 rules broken in 113 of 561 windows, most on M4 at x = 380 to 390 um
+mutants         pass     2 of 2 (30 of 30 and 18 of 20)
+power           pass     3 of 3, 99.9 mW on the workload at TT
+macros          pass     11 of 11
+parasitics      pass     4 of 4
+electrical      open     slew at 1,322 pins at SS (575 ps at the SE pin of a gate copy), 10 ports without buffer
+slack           fail     setup -141.1 ps (SS), hold -11.2 ps (FF_aged), and the stale pulse width row
+corners         pass     20 of 20
+rtl             open     3,499 registers, 96 macro inputs and 3 outputs differ (array names, as in R13)
+ir              pass     2 of 2, 2.78% on VDD and 2.89% on VSS (limit 3%)
+exceptions      pass     3 of 3
+constrained     pass     19 of 19
+clocks          fail     clock pin slew 111.8 ps at TT at 82 pins (limit 50); port skew 115.6 ps at SS
+sdc             pass     22 of 22
+antenna         n/a      the kit has no antenna rules
+routing         open     37,231 rule markers, 6,550 shorts in the trace, 0 of 119,736 nets open
+goals           pass     throughput 100%, first beat 4 cycles
+levels, faults  n/a      no hardened block, no planted fault listed
+record          n/a      15 figures written to ``runs/signoff.csv``
+=============== ======== ==========================================================================
+
+Against R13, the split gates removed the clock slew of 435 to 670 ps and the
+pulse width misses, and the ECO took hold from -107.8 to -11.2 ps and setup
+from -187.1 to -141.1 ps. The static drop rose from 1.97% and 2.13% to 2.78%
+and 2.89%, within the 3% limit; its worst points are two tap buffers beside
+the root at the centre of the strip (``clock_hang_71490``, ``clock_hang_72205``),
+where the taps that the stage moved up to the root stand together. The
+electrical check now also finds 10 ports that reach logic with no buffer
+between, which R13 did not report. The ECO's setup repair may remove buffers
+(its move list starts with UnbufferMove), which would explain it; this has not
+been checked.

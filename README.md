@@ -54,21 +54,25 @@ with them yet.
 | Detailed routing | no violation | 48,122 violations after iteration 0 of the ECO's router | R14 |
 | Scan | full scan, 8 chains | 8 chains of 2,008 or 2,009 flip-flops, shift simulation passes | R14, `check_floorplan.tcl`, `scan_shift.sh` |
 | No unknown control output after reset (Icarus) | none | none in 182 cycles | R14, `make xcheck` |
-| Static IR drop | 3% per rail | 1.97% on VDD, 2.13% on VSS | R13, sign-off run |
-| Whole sign-off run | SIGNOFF PASS | not signed off, see below | R13 |
+| Static IR drop | 3% per rail | 2.78% on VDD, 2.89% on VSS | R14, sign-off run |
+| Power on the workload at TT | no limit set | 99.9 mW | R14, sign-off run |
+| Whole sign-off run | SIGNOFF PASS | not signed off, SIGNOFF FAIL, see below | R14 |
 
-The R14 sign-off run had not finished at this commit, so the sign-off
-results below are those of R13. The whole sign-off run on the R13 layout
-(`signoff run signoff/civet_xpb.toml -j 6 --record`, both modes, four
-corners) passed lock, size, structure, design, equiv, placement, crossings,
-grid, coverage, bench, gatesim, macros, power, parasitics, corners, mutants,
-exceptions, constrained, sdc and ir. It failed lvs (3,307 shorts), routing
-(58,917 rule markers, no open net), drc, electrical and clocks (clock pin slew
-behind cloned clock gates), slack (setup -187.1 ps, hold -107.8 ps, pulse
-width) and rtl (registers of some arrays named apart from the RTL), and ended
-in SIGNOFF FAIL. It gave 98.4 mW on its workload. `runs/r13_full_pass.rst`
-gives each check's line, and `runs/signoff.csv` holds that run's main
-figures, written by the sign-off command's `--record`.
+The whole sign-off run on the R14 layout (`make signoff SIGNOFF_ARGS=--record`,
+that is `signoff run signoff/civet_xpb.toml -j 8 --record` after the own
+checks, both modes, four corners, 88 minutes) passed lock, size, structure,
+design, equiv, placement, bench, coverage, gatesim, crossings, grid, mutants,
+power, macros, parasitics, corners, ir, exceptions, constrained, sdc and
+goals. Open under `signoff/pending`: lvs (2,478 shorts), routing (37,231 rule
+markers, 6,550 shorts, no open net), drc, electrical (slew at 1,322 pins,
+10 ports without buffer) and rtl (register names of arrays). It failed slack
+(setup -141.1 ps, hold -11.2 ps, and a pending row for pulse width misses
+that R14 no longer has) and clocks (clock pin slew 111.8 ps at TT, and two
+port registers 115.6 ps off the port registers' mean), and ended in SIGNOFF
+FAIL. `signoff/pending` at this commit covers every failing item and drops
+the stale row. `runs/r14_second_pass.rst` gives each check's line, and
+`runs/signoff.csv` holds the run's main figures, written by the sign-off
+command's `--record`.
 
 ## What is closed and what is open
 
@@ -104,6 +108,12 @@ Open:
   names the registers of some arrays by widened words. Commit 61459c4 maps the
   arrays element by element; on the floorplan database of that synthesis the
   comparison passed (V10), but no layout has been built from it yet.
+- Run R15, with commits 61459c4 to 502a7c0, was started from synthesis after
+  R14 in a separate build folder and had not finished at this commit. Its
+  placement on the new synthesis read -67.8 ps at SS with ideal clocks,
+  against -22.1 ps for R13's synthesis, so mapping the arrays element by
+  element may cost setup in the admission unit; its clock tree stage
+  estimated 322.3 to 386.5 ps of insertion and 64.2 ps of skew.
 - The floorplan check holds the finished layout to its placement bound of 60%
   utilization, and fails at 60.9% (R14); the specification's 70% for the
   finished layout passes.
