@@ -146,7 +146,8 @@ recorded in the runs folder.
        the tile.
      - ``test=reset`` (pulse sampled by one edge), sign-off ``crossings``
        with the synchroniser scheme on ``rst_n``
-     - Fixed. ``test=reset`` passed (V06). Crossings not yet run on a final netlist
+     - Fixed. ``test=reset`` passed (V06). ``crossings`` passed on the final
+       netlist (R14 sign-off run)
    * - R14
      - A 1 ns pulse on ``rst_n`` in traffic gives a reset of a few cycles. A
        cell launched before the sender saw ``credit{i}_reset`` arrives after
