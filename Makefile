@@ -30,7 +30,7 @@ export TMPDIR := /tmp
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version)
 
-.PHONY: all grade synth floorplan pdn place cts route eco final model test mutants early check-floorplan check-final check-floorplan-selftest clock-report vt-share clock-report-selftest vt-share-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest signoff clean FORCE
+.PHONY: all grade synth floorplan pdn place cts route eco final model test mutants early check-floorplan check-final check-floorplan-selftest clock-report vt-share clock-report-selftest vt-share-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest credit-timing signoff clean FORCE
 
 all: place
 
@@ -160,6 +160,12 @@ xcheck-selftest:
 	cp -r rtl build/xcheck_bad/
 	cd build/xcheck_bad && patch -p1 < $(CURDIR)/tests/cases/xcheck_unreset_out_valid.patch
 	if bash scripts/xcheck.sh build/xcheck_bad build/xcheck_bad/run; then echo "xcheck-selftest: the planted fault passed"; exit 1; else echo "xcheck-selftest: the planted fault failed as it must"; fi
+
+# Credit timing of aborted cells
+# Exits 0 while the chain of three passes. The chain of five is the listed miss and prints its
+# lateness.
+credit-timing:
+	bash scripts/credit_timing.sh
 
 early: $(BUILD_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.odb

@@ -118,10 +118,17 @@ Open:
   utilization, and fails at 60.9% (R14); the specification's 70% for the
   finished layout passes.
 - An input drains at most three owed leaves of aborted cells in a rotation,
-  so with more than three superseded cells in one write window the later ones
-  stop counting in Q(q) later than the specification's 4 cycles. Credits then
-  return late, never early. No port test covers this timing (found while
-  writing the mutant test, `runs/m01_mutants.rst`).
+  so with more than three aborted cells of one input in one write window the
+  later ones stop counting in Q(q) later than the specification's 4 cycles
+  after W + 16. Credits then return late, never early. `make credit-timing`
+  measures it at the ports: with a chain of three aborted cells every credit
+  leaves in time, and with a chain of five the fourth and fifth credits leave
+  at W + 35 and W + 36, 11 cycles after the latest edge that the
+  specification allows (W + 25). The chain of five is a listed miss; the
+  script passes while the chain of three does. Under Icarus the same bench
+  sees the configuration unit's `response_ready` go unknown at edge 60, which
+  has not been explained; the script uses Verilator, and `make xcheck` does
+  not show it.
 - Known limits of the design are listed in the interface specification
   (section Credits: a reserve raise while a failed queue holds credits above
   its reserve holds credits until reset).
@@ -134,9 +141,9 @@ The test command is:
 
 It runs the sign-off command on the lock, the design, the testbench (12 runs),
 the mutants and coverage. Continuous integration runs `.ci/run`, which adds the
-four-state reset check, the flow through placement without the slow repairs,
-the floorplan check, the planted Vt and pin side faults and the early sign-off
-run. It passed on clean clones at commits 0c7209a (25 minutes), c95a23b and
+four-state reset check, the credit timing of aborted cells, the flow through
+placement without the slow repairs, the floorplan check, the planted Vt and
+pin side faults and the early sign-off run. It passed on clean clones at commits 0c7209a (25 minutes), c95a23b and
 502a7c0 (28 minutes beside a sign-off run).
 
 | Target | What it does |
@@ -146,6 +153,7 @@ run. It passed on clean clones at commits 0c7209a (25 minutes), c95a23b and
 | `make cts`, `route`, `eco`, `final` | the later stages, each saving a database |
 | `make model` | the Murphi models (outside CI) |
 | `make xcheck`, `xcheck-selftest` | the four-state reset check in Icarus, and its planted failure |
+| `make credit-timing` | the credit timing of chains of three and five aborted cells at the ports |
 | `make check-floorplan`, `check-floorplan-selftest` | the floorplan and scan check, and its planted failures |
 | `make scan-shift`, `scan-shift-selftest` | the scan shift simulation through every chain, and its planted failure |
 | `make early` | the early sign-off run on the placed database |
