@@ -143,8 +143,9 @@ It runs the sign-off command on the lock, the design, the testbench (12 runs),
 the mutants and coverage. Continuous integration runs `.ci/run`, which adds the
 four-state reset check, the credit timing of aborted cells, the flow through
 placement without the slow repairs, the floorplan check, the planted Vt and
-pin side faults and the early sign-off run. It passed on clean clones at commits 0c7209a (25 minutes), c95a23b and
-502a7c0 (28 minutes beside a sign-off run).
+pin side faults and the early sign-off run. It passed on clean clones at commits 0c7209a (25 minutes), c95a23b,
+502a7c0 (28 minutes beside a sign-off run) and 8ac33b2 (31 minutes beside
+a flow run).
 
 | Target | What it does |
 |---|---|
