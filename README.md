@@ -112,8 +112,10 @@ Open:
   R14 in a separate build folder and had not finished at this commit. Its
   placement on the new synthesis read -67.8 ps at SS with ideal clocks,
   against -22.1 ps for R13's synthesis, so mapping the arrays element by
-  element may cost setup in the admission unit; its clock tree stage
-  estimated 322.3 to 386.5 ps of insertion and 64.2 ps of skew.
+  element may cost setup in the admission unit. After its clock tree stage
+  the estimates were 319.0 to 382.3 ps of insertion, 63.3 ps of skew,
+  -16.1 ps setup and -65.6 ps hold (R14's stage: 381.7 to 501.7 ps, 120.0 ps,
+  -44.8 ps and -104.0 ps).
 - The floorplan check holds the finished layout to its placement bound of 60%
   utilization, and fails at 60.9% (R14); the specification's 70% for the
   finished layout passes.
