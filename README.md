@@ -115,7 +115,10 @@ Open:
   element may cost setup in the admission unit. After its clock tree stage
   the estimates were 319.0 to 382.3 ps of insertion, 63.3 ps of skew,
   -16.1 ps setup and -65.6 ps hold (R14's stage: 381.7 to 501.7 ps, 120.0 ps,
-  -44.8 ps and -104.0 ps).
+  -44.8 ps and -104.0 ps). Its global route had no overflow, the router's
+  first pass left 49,474 violations, and on the extracted routed wires,
+  before the ECO, setup was -82.8 ps and hold -70.9 ps (R14: -283.5 ps and
+  -113.6 ps).
 - The floorplan check holds the finished layout to its placement bound of 60%
   utilization, and fails at 60.9% (R14); the specification's 70% for the
   finished layout passes.
