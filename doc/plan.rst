@@ -402,7 +402,8 @@ spine in the north band (y = 86 um) and one in the south band (y = 15 um).
 Each spine runs east and west through repeaters and branch buffers at most
 63 um apart, to tap buffers at the centres of 16 columns, so every tap is
 221 um of trunk from its spine. The clock tree stage builds this trunk itself
-and routes it with a double-width, double-spacing rule on M5 to M7. Each tap
+and routes it with a double-spacing rule on M5 to M7, at the layers' own
+width, since the kit's deck allows no wire of twice that width. Each tap
 feeds at most five group drivers: clock gates (ICGx8DC), placed at the centre
 of their registers and cut into copies where the registers span more than
 60 um, buffers of up to 72 free registers, and a two-buffer chain at each SRAM

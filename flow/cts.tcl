@@ -319,10 +319,13 @@ dict for {region drivers} $by_region {
 }
 puts "Clock tree: trunk of [llength $trunk_nets] nets from the port to $tap_count taps, feeding [llength $group_drivers] group drivers"
 
-# Route the trunk wide
-# Double width halves the trunk's resistance and double spacing keeps the coupling down. The
-# stage's own wire estimate does not see the rule, so it reads the trunk slow.
-create_ndr -name clock_trunk -spacing {M5:M7 *2} -width {M5:M7 *2}
+# Route the trunk with double spacing
+# Double spacing keeps the coupling down. The width stays the layer's own: the kit draws M5 to M7
+# at one width with vias of that width, and its deck rejects an even multiple of it (M5.W.3,
+# V4.M5.AUX.2). At double width the router left 1,122 non-rectangular shapes on M5 at the
+# trunk's vias after five passes, and 623 after eleven (R21's first route).
+# The width is given, since a rule made with spacing alone holds a width of 0.
+create_ndr -name clock_trunk -spacing {M5:M7 *2} -width {M5:M7 *1}
 foreach net $trunk_nets {
   $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
 }
