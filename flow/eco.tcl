@@ -43,6 +43,9 @@ proc report_violations {title counts} {
 # SPEF read after it keeps the extracted values on every other net. On R18's routed database a
 # placement estimate with M3's wire RC read -29.5 ps of setup against the extraction's -137.6 ps,
 # so the ECO's figures before repair show which of the two the session holds.
+# The fillers go first: removing them after the estimate leaves the supply nets' estimates
+# stale, and the resizer then refuses to start (EST-0104, R22).
+remove_fillers
 estimate_parasitics -placement
 read_routed_parasitics $build_dir/6_route.odb $build_dir/7_eco_before.spef
 
@@ -92,7 +95,6 @@ set_routing_layers -signal M2-M7 -clock ${clock_trunk_bottom_layer}-${clock_trun
 foreach {layer reduction} {M2 0.45 M3 0.3 M4 0.0 M5 0.0 M6 0.0 M7 0.0} {
   set_global_routing_layer_adjustment $layer $reduction
 }
-remove_fillers
 global_route -start_incremental
 
 # Repair the scan enable with the rest
