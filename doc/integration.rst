@@ -122,7 +122,12 @@ layout.
 Port budgets
 ------------
 
-Every port is registered at the pin inside the tile. Budgets count from the
+Every port is registered at the pin inside the tile, and meets the tile
+through one buffer beside its pin, which the placement stage inserts; ``clk``
+meets the clock tree's root inverter instead, and ``scan_en`` and
+``scan_mode``, held constant in the functional mode, meet the scan enable tree
+and the test logic directly. The buffers are not yet in a finished layout:
+R22's, built before them, has eight ports without one. Budgets count from the
 mean clock arrival at the tile's registers, so the chip clock must reach the
 neighbours' registers at that same mean arrival. Minimum delays are 0 ps on
 every port. The functional-mode budgets are as follows, and the time left

@@ -441,14 +441,15 @@ if {[info exists ::env(CTS_SKIP_REPAIR)] && $::env(CTS_SKIP_REPAIR)} {
 # The margin covers the drop from placement estimates to extracted wires.
 # The resizer counts the legalizer's padding as area, so its cap is 85% where the cells fill
 # about 60% of the core. At 70% the hold repair stopped with 564 endpoints failing (R13).
-repair_timing -setup -setup_margin 10 -max_utilization 85
+# Keep every buffer, the port buffers among them (R21's repair removed 69 buffers).
+repair_timing -setup -setup_margin 10 -max_utilization 85 -skip_buffer_removal
 
 # Repair hold at SS and FF
 # The session carries SS's derates, so FF here is the aged fast corner, which bounds the fresh one.
 # The margin leaves room for the flat timing of the top.
 # A hold repair that runs out of buffers leaves the rest to the routed stages and the ECO.
 hold_cells 1
-if {[catch {repair_timing -hold -hold_margin 15 -max_utilization 85} message]} {
+if {[catch {repair_timing -hold -hold_margin 15 -max_utilization 85 -skip_buffer_removal} message]} {
   puts "Clock tree: hold repair stopped early: $message"
 }
 hold_cells 0

@@ -364,6 +364,15 @@ for {set trunk_index 0} {$trunk_index <= $last_trunk} {incr trunk_index} {
 }
 puts "Scan enable: $tree_cells trunk and branch buffers over [llength $scan_enable_loads] loads, $lockup_total lockup latches in all"
 
+# Buffer the ports
+# Every port meets the tile through one buffer beside its pin. Left to the repairs, eight ports
+# of R22's finished layout met a flop or a gate: the last flops of five scan chains, rst_n, an
+# output that the tile also reads (deq6_ready) and an input whose loads a hold buffer split
+# (deq1_queue[1]). The command leaves out the clock port, whose net the clock tree stage gives its
+# root inverter, and scan_en and scan_mode, which case analysis holds: scan_en feeds its own tree.
+# The later repairs keep every buffer (-skip_buffer_removal), so these stay.
+buffer_ports -inputs -outputs
+
 # Repair slew, capacitance and fanout
 # The global mode, which continuous integration uses, stops before the repairs: they take
 # most of the stage's time, and the checks that follow judge constraints, taps and floorplan.
@@ -384,7 +393,7 @@ if {$place_mode eq "full"} {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
   puts [format "Worst setup slack before timing repair: %.1f ps" $worst]
   if {$worst < 0} {
-    repair_timing -setup -repair_tns 0 -max_utilization 70
+    repair_timing -setup -repair_tns 0 -max_utilization 70 -skip_buffer_removal
   }
 } else {
   puts "Placement mode $place_mode: slew and setup repairs left out"
