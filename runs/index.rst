@@ -32,6 +32,8 @@ R19   03b4d15  global route, spread placement     -244.8    n/a         -59.8  0
 R20   f3af9b3  clock tree stage, stopped          -110.3    -25,387.0   n/a    n/a        n/a   see record
 R21   0416789  global route, built clock tree     -38.4     see record  6.4    0          n/a   see record
 R21   5073ae8  global route with its repairs      -11.6     see record  -3.4   0          n/a   see record
+R22   3f2e631  finished layout, sign-off          -42.5     -4,351.9    -0.9   0          0     16,479 um2
+R22b  3f2e631  second ECO round on R22            -52.9     see record  4.9    0          135   see record
 ===== ======== ================================== ========= =========== ====== ========== ===== ==========
 
 Cell area from R04 on includes the tap and end cap cells. Hold is not judged
@@ -55,7 +57,13 @@ hold are on the extracted wires of the routed database before the ECO's
 repairs, and its DRC count is the router's at its own end (pass 14). R19 is a
 trial on R18's floorplan, with figures at global route. The R20 figures are
 at the clock tree stage before its repairs, in which it was stopped. The R21
-figures are at global route.
+figures are at global route. R22 routes R21's global route with the clock
+trunk rule at the layers' own width (commit 7e2d70e, applied to the database)
+through the ECO of commit 3f2e631 and the finishing stage; its WNS, TNS and
+hold are the finishing stage's and the sign-off's on extracted wires, its hold
+the sign-off's worst (FF_aged), and its DRC count the ECO router's and the
+sign-off's. R22b is a second ECO round on R22's finished database; its figures
+are its finishing stage's, and its DRC count its router's after 30 passes.
 
 Verification runs
 -----------------
