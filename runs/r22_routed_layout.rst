@@ -210,6 +210,21 @@ repairs; it has not been run through a whole flow.
 and the clock layer row of the clock report), and the run was repeated with
 ``--record`` (below).
 
+Recorded run
+~~~~~~~~~~~~
+
+``signoff run signoff/civet_xpb.toml -j 12 --record`` on the same database,
+GDS and synthesis, with that ``signoff/pending``, in 50 minutes beside the
+R22d ECO and a CI clone::
+
+    figures: bench_throughput_pct=100 bench_first_beat_cycles=4 synth_cells=82812 die_area_um2=51258 core_area_um2=48652 cell_area_um2=16479 wire_length_um=1.32e+06 power_mw=99.883 period_ns=1 setup_slack_ns=-0.04254 hold_slack_ns=-0.000865 timed_endpoints=69917 exceptions=8 excepted_endpoints=72 max_delays_ns=11
+    SIGNOFF OPEN civet_xpb (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check that failed only on a stale row above now passes (lvs 7 of 7,
+drc 3 of 3, routing 5 of 5, rtl 7 of 7, clocks 12 of 12), and slack and
+electrical are open with the figures above. ``runs/signoff.csv`` holds its
+figures.
+
 R22b: a second ECO round
 ------------------------
 

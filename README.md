@@ -27,8 +27,8 @@ equivalence, clocks (skew, port skew and clock slew), IR drop, power and
 every check of the design and its testbench. What fails is setup at SS
 (-42.5 ps at 395 endpoints), hold on one port path (-0.9 ps at FF_aged), and
 electrical (slew above 100 ps at 296 pins at SS, and 8 ports without a
-buffer); `signoff/pending` lists each with its figure and cause. The verdict
-of its recorded run is given below.
+buffer); `signoff/pending` lists each with its figure and cause, and the
+recorded run ends in SIGNOFF OPEN (below).
 
 R22 is not a `make` run from a clean checkout: it took R20's placement (flow
 of commit f3af9b3) and R21's clock tree and global route (commits 0416789
@@ -75,15 +75,23 @@ not measured again.
 | No unknown control output after reset (Icarus) | none | none in 182 cycles | `make xcheck`, CI (V17) |
 | Static IR drop | 3% per rail | 0.85% on VDD, 0.92% on VSS | R22 sign-off |
 | Power on the workload at TT | no limit set | 99.9 mW | R22 sign-off |
-| Whole sign-off run | SIGNOFF PASS | not signed off, see below | R22 sign-off |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, slack and electrical open | R22 sign-off |
 
-R22's first whole sign-off run (`signoff run signoff/civet_xpb.toml -j 8`
-after the own checks, both modes, four corners, 55 minutes) ended in SIGNOFF
-FAIL: besides setup, hold and electrical, six checks failed only on pending
-rows written for R14 that nothing failed under any more (lvs, drc, routing,
-rtl and two clock rows) and on the record of R14's figures. `signoff/pending`
-now lists only what fails on R22. `runs/r22_routed_layout.rst` gives each
-check's line.
+R22's recorded sign-off run (`signoff run signoff/civet_xpb.toml -j 12
+--record`, both modes and four corners, 50 minutes, with `signoff/pending`
+listing what fails on R22) ended:
+
+    SIGNOFF OPEN civet_xpb (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Passed: lock, size, structure, design, placement, crossings, lvs, coverage,
+bench, gatesim, drc, equiv, mutants, rtl, grid, parasitics, corners, macros,
+power, exceptions, constrained, clocks, sdc, ir, routing and goals. Open under
+`signoff/pending`: slack (setup -42.5 ps at SS, hold -0.9 ps at FF_aged) and
+electrical (slew at 296 pins at SS, 8 ports without a buffer). An earlier run
+on the same layout, before `signoff/pending` was rewritten, ended in SIGNOFF
+FAIL only on rows written for R14 that nothing failed under any more and on
+R14's recorded figures. `runs/r22_routed_layout.rst` gives each check's line,
+and `runs/signoff.csv` holds the recorded run's main figures.
 
 ## What is closed and what is open
 
@@ -169,7 +177,8 @@ faults and the early sign-off run. It passed on clean clones at commits
 8ac33b2 (31 minutes beside a flow run, with the steps in sequence), 460bbc7
 (22.5 minutes, the first with the test command in the background) and
 6a2b210 (20 minutes, beside the end of R16's route), 96c5f2b (23 minutes,
-beside R18's ECO) and f6821cb (20 minutes).
+beside R18's ECO), f6821cb (20 minutes) and d4a5072 (15 minutes, with port
+buffers at placement).
 
 | Target | What it does |
 |---|---|
