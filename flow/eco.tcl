@@ -59,8 +59,37 @@ foreach corner $corners {
 set before [count_violations]
 report_violations "before" $before
 
+# Find the ports that meet the tile with no buffer
+# A port should meet one buffer, inverter or hold cell and nothing else. The ECO's own hold repair
+# splits an input's loads, and R22's finished layout had 8 ports on a flop or a gate: the last
+# flops of five scan chains, rst_n, an output that the tile also reads (deq6_ready) and an input
+# split by a hold buffer (deq1_queue[1]). clk meets the clock tree's root inverter, and scan_en and
+# scan_mode, which the constraints hold constant in both modes, do not switch.
+proc bare_ports {} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk scan_en scan_mode}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    set first [[[lindex $iterms 0] getInst] getMaster]
+    if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1
+        && [regexp {^(BUF|INV|HB)} [$first getName]]} {
+      continue
+    }
+    lappend bare $bterm
+  }
+  return $bare
+}
+set bare [bare_ports]
+puts "ECO: [llength $bare] ports meet the tile with no buffer: [lmap bterm $bare {$bterm getName}]"
+
 # Copy the database when nothing fails
-if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
+if {[tcl::mathop::+ {*}[dict values $before]] == 0 && [llength $bare] == 0} {
   file copy -force $build_dir/6_route.odb $build_dir/7_eco_repaired.odb
   puts "ECO: nothing to fix, copied 6_route.odb to $build_dir/7_eco_repaired.odb"
   exit 0
@@ -89,6 +118,42 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Buffer the bare ports
+# Each gets a buffer at its pin, which the legalizer below moves into the rows: an input's loads
+# move behind it, and an output's driver drives it alone. The changed nets then get a placement
+# estimate and every other net its extracted values again, as at the start.
+set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set core [$block getCoreArea]
+foreach bterm $bare {
+  set net [$bterm getNet]
+  set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$name]
+  set buffered_net [odb::dbNet_create $block port_buffer_${name}_net]
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $buffered_net
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered_net
+}
+if {[llength $bare] > 0} {
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/7_eco_before.spef
+  }
+  puts "ECO: buffered [llength $bare] ports, [llength [bare_ports]] left bare"
+}
+
 # Repair on the extracted wires
 # The router's layers and reductions are those of the routing stage.
 set_routing_layers -signal M2-M7 -clock ${clock_trunk_bottom_layer}-${clock_trunk_top_layer}
@@ -100,6 +165,8 @@ global_route -start_incremental
 # Repair the scan enable with the rest
 # Case analysis holds scan_en and scan_mode in both modes, and the resizer leaves a constant net
 # alone, so the clock gate copies' test pins kept a 575 ps slew (R14). They are released here.
+# No slew margin: with 20% (R22d) the repair inserted 3,155 buffers in 2,192 nets against 963 in
+# 719 with none (R22), and the larger ECO moved more wires than it mended (below).
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
@@ -114,6 +181,12 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # clock tree 2,500 iterations took ten minutes (R13).
 # Keep every buffer
 # Buffer removal took away 10 of the port buffers (R14), and every removal is a net to route again.
+# No margin for the estimates
+# The placement estimates of the changed nets read early: R22's ECO reached +0.04 ps of setup on
+# them and the extraction read -42.5 ps. Neither a second round on the routed result (R22b:
+# -52.9 ps, 135 router violations left) nor margins of 40 ps setup, 10 ps hold and 20% slew
+# (R22d: 7,526 cells changed, 25,184 nets routed again, -44.8 ps setup and -13.7 ps hold on the
+# extraction) closed the gap, so the margins stay at 0 ps and 5 ps.
 repair_timing -setup -setup_margin 0 -max_utilization 85 -max_iterations 2500 -skip_buffer_removal
 hold_cells 1
 repair_timing -hold -hold_margin 5 -max_utilization 85 -skip_buffer_removal
