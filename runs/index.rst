@@ -34,6 +34,7 @@ R21   0416789  global route, built clock tree     -38.4     see record  6.4    0
 R21   5073ae8  global route with its repairs      -11.6     see record  -3.4   0          n/a   see record
 R22   3f2e631  finished layout, sign-off          -42.5     -4,351.9    -0.9   0          0     16,479 um2
 R22b  3f2e631  second ECO round on R22            -52.9     see record  4.9    0          135   see record
+R22d  92a12c5  ECO with port buffers and margins   -44.8     see record  -13.7  0          0     see record
 ===== ======== ================================== ========= =========== ====== ========== ===== ==========
 
 Cell area from R04 on includes the tap and end cap cells. Hold is not judged
@@ -64,6 +65,9 @@ hold are the finishing stage's and the sign-off's on extracted wires, its hold
 the sign-off's worst (FF_aged), and its DRC count the ECO router's and the
 sign-off's. R22b is a second ECO round on R22's finished database; its figures
 are its finishing stage's, and its DRC count its router's after 30 passes.
+R22d is the ECO again on R22's routed database with port buffers and
+margins (the margins were taken out in the commit named); its figures are its
+finishing stage's.
 
 Verification runs
 -----------------

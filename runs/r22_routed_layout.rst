@@ -250,3 +250,37 @@ to the thirtieth (M2 shorts and end-of-line keep-outs, most at x = 370 to
 
 So the second round made setup worse by 10 ps and left violations; ECO rounds
 were not added to the flow. R22 stays the finished layout.
+
+R22d: port buffers and margins in the ECO
+-----------------------------------------
+
+R22 left the ECO's estimates about 40 ps early on setup and one port path
+0.9 ps short on hold, with 296 slew pins and 8 bare ports. R22d ran the ECO
+again on R22's routed database (a scratch build folder) with four changes
+together: a buffer at each port that meets a flop, a gate or several loads,
+``repair_design -slew_margin 20``, a setup margin of 40 ps and a hold margin
+of 10 ps (repairs on 6 threads, router on 8)::
+
+    ECO before: worst setup slack -74.7 ps, worst hold slack -7.8 ps; violations: 574 setup, 3 hold, 4635 slew, 0 capacitance
+    ECO: 16 ports meet the tile with no buffer: credit0_reset {deq1_queue[1]} deq1_ready {deq2_queue[1]} deq5_ready deq6_ready deq7_ready rst_n {scan_out[0]} ... {scan_out[7]}
+    ECO: buffered 16 ports, 0 left bare
+    [INFO RSZ-0034] Found 4339 slew violations.
+    [INFO RSZ-0038] Inserted 3155 buffers in 2192 nets.
+        final |       0 |    1490 |      108 |      3 |   128 |    +0.1% |   14.496 |        0.0 |        0.0 |    395 | admission.excess\[20\]\[6\]$_DFFE_PP_/D
+        final |       2 |       6 |            0 |    +0.1% |  10.009 |   0.000 | pointer_manager.g_queue[29].u_queue.link_address[0]$_DFFE_PP_/SI
+    ECO: 7526 new or resized cells, 14242 changed nets and 10942 nets beside them to route again
+
+The 16 ports include the 8 that the sign-off named; the script's rule (one
+buffer, inverter or hold cell and nothing else) is stricter than the
+sign-off's. The ECO route of 25,184 nets began like a first route (68,381
+violations after its first pass) and ended with none after 13 passes, in 39
+minutes at a peak of 19,358 MB. The finishing stage read::
+
+    Final: worst setup slack -44.8 ps, worst hold slack -13.7 ps on extracted wires
+
+Setup came out no better than R22's -42.5 ps and hold worse: the worst hold
+path is ``deq1_queue[1]`` through its new port buffer into
+``engine[1].reader.request_input[1]``, whose clock arrives 60 ps after the
+port registers' mean at FF. The margins made the ECO five times larger
+without closing the gap, so they were taken out again (commit 92a12c5),
+which keeps the port buffers.

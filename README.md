@@ -114,9 +114,13 @@ Open:
   extraction then read as -42.5 ps. A second ECO round on R22's layout
   (R22b) read exactly the sign-off's -42.5 ps before its repairs, but its
   router stopped at 135 violations after 30 passes and its setup came out at
-  -52.9 ps, so rounds are not kept. The worst path crosses the strip from the
-  pointer manager's queue status to the admission counters through a chain of
-  long-wire buffers.
+  -52.9 ps, so rounds are not kept. Margins in the ECO (R22d: 40 ps setup,
+  10 ps hold, 20% slew) made it five times larger and read -44.8 ps setup and
+  -13.7 ps hold, so they are not kept either. The worst path crosses the strip
+  from the pointer manager's queue status to the admission counters through a
+  chain of long-wire buffers. Untried: estimates from an incremental global
+  route for the ECO's changed nets, and larger margins at the global route
+  stage, whose estimates read 63 ps early against R22's extraction.
 - Hold: one port path (`deq2_queue[1]` into `engine[2].reader`) misses by
   0.9 ps at FF_aged on R22; the ECO repaired hold to a 5 ps margin on its
   estimates.
@@ -124,7 +128,8 @@ Open:
   TT and 20 at FF, after an ECO that repaired slew on its estimates. Eight
   ports meet a flop or a gate with no buffer; commit 995de4b buffers every
   port at placement and keeps the buffers through the repairs, not yet run
-  through a whole flow.
+  through a whole flow, and the ECO buffers any port left bare (commit
+  92a12c5; R22d buffered 16 on R22's routed database).
 - Clock nets below M5: 252 wires on 112 nets above the last buffer level
   (R14: 475). The global route's guides of those nets are on M5 and M6 with
   pin access stacks; the lower wires are the detailed router's, mostly M4
