@@ -120,8 +120,12 @@ foreach inst [$block getInsts] {
 
 # Buffer the bare ports
 # Each gets a buffer at its pin, which the legalizer below moves into the rows: an input's loads
-# move behind it, and an output's driver drives it alone. The changed nets then get a placement
-# estimate and every other net its extracted values again, as at the start.
+# move behind it, and an output's driver and loads move in front of it. The port keeps its net,
+# since the netlist names a port's net after the port: moving the port to a new net instead gave
+# the old net and the port one name in the written netlist, so the buffer drove its own input (8
+# loops and 8 nets with fighting drivers at the sign-off's structure check, and a scan shift that
+# would not build, in R22d). The changed nets then get a placement estimate and every other net
+# its extracted values again, as at the start.
 set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set core [$block getCoreArea]
 foreach bterm $bare {
@@ -134,17 +138,17 @@ foreach bterm $bare {
   set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $buffered_net
-    }
-  } else {
-    $bterm disconnect
-    $bterm connect $buffered_net
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered_net
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffered_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered_net
+  } else {
+    [$buffer findITerm A] connect $buffered_net
+    [$buffer findITerm Y] connect $net
+  }
 }
 if {[llength $bare] > 0} {
   estimate_parasitics -placement
