@@ -284,3 +284,22 @@ path is ``deq1_queue[1]`` through its new port buffer into
 port registers' mean at FF. The margins made the ECO five times larger
 without closing the gap, so they were taken out again (commit 92a12c5),
 which keeps the port buffers.
+
+The port buffers themselves were wrong for outputs. The script moved an
+output port to a new net behind its buffer, and where the old net bore the
+port's name the written netlist joined the two, so the buffer drove its own
+input. The own checks and a sign-off run on R22d's final database caught it
+before the run was stopped: ``scan_shift.sh`` would not build its simulation
+(Verilator: circular combinational logic through ``scan_out``), and the
+sign-off's structure check failed with 8 combinational loops
+(``port_buffer_credit0_reset`` and others) and 8 nets with drivers that can
+fight (``credit0_reset``, ``deq1_ready`` and others). Commit 191ce7b keeps
+each port on its own net and moves the driver and loads in front of the
+buffer; with it the bare-port step on R22's final database (a scratch
+session) buffered 15 ports, left none bare, and ``scan_shift.sh`` passed on
+the result. R22d's database is not used further.
+
+R22e, the ECO with estimates from a global route instead of placement for
+the changed nets, stopped before its first repair with ``EST-0104``
+(inconsistent parasitics state) after the bare-port step; it was not taken
+further.

@@ -129,7 +129,9 @@ Open:
   ports meet a flop or a gate with no buffer; commit 995de4b buffers every
   port at placement and keeps the buffers through the repairs, not yet run
   through a whole flow, and the ECO buffers any port left bare (commit
-  92a12c5; R22d buffered 16 on R22's routed database).
+  191ce7b, after R22d's first form of it looped the output ports back on
+  themselves; the fixed step buffered 15 ports of R22's final database in a
+  scratch session, not routed).
 - Clock nets below M5: 252 wires on 112 nets above the last buffer level
   (R14: 475). The global route's guides of those nets are on M5 and M6 with
   pin access stacks; the lower wires are the detailed router's, mostly M4
