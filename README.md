@@ -131,7 +131,11 @@ Open:
   through a whole flow, and the ECO buffers any port left bare (commit
   191ce7b, after R22d's first form of it looped the output ports back on
   themselves; the fixed step buffered 15 ports of R22's final database in a
-  scratch session, not routed).
+  scratch session, not routed). A weakness of that step: the port's own net
+  keeps its extracted values, which still count the loads that moved behind
+  the buffer, so the ECO times it slow until it is routed again. R22d's worst
+  hold path (`deq1_queue[1]`, +10 ps in the ECO, -13.7 ps extracted) runs
+  through such a net; that this is the cause was not tested.
 - Clock nets below M5: 252 wires on 112 nets above the last buffer level
   (R14: 475). The global route's guides of those nets are on M5 and M6 with
   pin access stacks; the lower wires are the detailed router's, mostly M4
