@@ -35,6 +35,7 @@ R21   5073ae8  global route with its repairs      -11.6     see record  -3.4   0
 R22   3f2e631  finished layout, sign-off          -42.5     -4,351.9    -0.9   0          0     16,479 um2
 R22b  3f2e631  second ECO round on R22            -52.9     see record  4.9    0          135   see record
 R22d  92a12c5  ECO with port buffers and margins   -44.8     see record  -13.7  0          0     see record
+P23   b94bc1f  placement with port buffers        -6.1      see record  n/a    n/a        n/a   see record
 ===== ======== ================================== ========= =========== ====== ========== ===== ==========
 
 Cell area from R04 on includes the tap and end cap cells. Hold is not judged
@@ -67,7 +68,8 @@ sign-off's. R22b is a second ECO round on R22's finished database; its figures
 are its finishing stage's, and its DRC count its router's after 30 passes.
 R22d is the ECO again on R22's routed database with port buffers and
 margins (the margins were taken out in the commit named); its figures are its
-finishing stage's.
+finishing stage's. P23 is a placement trial on R21's power grid database, with
+figures at the placement stage after its repairs.
 
 Verification runs
 -----------------

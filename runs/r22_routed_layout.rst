@@ -303,3 +303,23 @@ R22e, the ECO with estimates from a global route instead of placement for
 the changed nets, stopped before its first repair with ``EST-0104``
 (inconsistent parasitics state) after the bare-port step; it was not taken
 further.
+
+P23: placement with port buffers (trial)
+----------------------------------------
+
+The placement stage of commit b94bc1f (port buffers after the scan stitch,
+repairs that keep every buffer) ran on R21's power grid database in a scratch
+build folder, on 8 threads, in 29 minutes, to see the new step in the stage's
+full mode before a whole run::
+
+    Scan enable: 40 trunk and branch buffers over 616 loads, 520 lockup latches in all
+    [INFO RSZ-0027] Inserted 373 BUFx2_ASAP7_75t_L input buffers.
+    [INFO RSZ-0028] Inserted 748 BUFx2_ASAP7_75t_L output buffers.
+    Worst setup slack before timing repair: -448.5 ps
+    Worst setup slack at SS: -6.1 ps, report in .../reports/4_place_timing.rpt
+
+R20, the same stage without the port buffers on the same floorplan, read
+-448.5 ps before its timing repair too and -76.6 ps after it. On the trial's
+database ``check_floorplan.tcl`` passes every check (56.5% placed, 8 chains of
+2,018 or 2,019 flops), ``scan_shift.sh`` passes, and the ECO's bare-port rule
+finds no port without a buffer. It was not taken further than placement.

@@ -128,7 +128,9 @@ Open:
   TT and 20 at FF, after an ECO that repaired slew on its estimates. Eight
   ports meet a flop or a gate with no buffer; commit 995de4b buffers every
   port at placement and keeps the buffers through the repairs, not yet run
-  through a whole flow, and the ECO buffers any port left bare (commit
+  through a whole flow (a placement trial of it, P23, buffered 373 inputs
+  and 748 outputs, left no port bare and read -6.1 ps after its repairs
+  against R20's -76.6 ps), and the ECO buffers any port left bare (commit
   191ce7b, after R22d's first form of it looped the output ports back on
   themselves; the fixed step buffered 15 ports of R22's final database in a
   scratch session, not routed). A weakness of that step: the port's own net
