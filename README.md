@@ -33,9 +33,10 @@ recorded run ends in SIGNOFF OPEN (below).
 R22 is not a `make` run from a clean checkout: it took R20's placement (flow
 of commit f3af9b3) and R21's clock tree and global route (commits 0416789
 and 5073ae8), and ran the later stage scripts of commit 154d7af with two
-fixes that it found (commits 7e2d70e and 3f2e631). A later change, port
-buffers at placement (commit 995de4b), has not been through a whole flow.
-The flow from an empty build folder to a signed-off run takes about 6.5
+fixes that it found (commits 7e2d70e and 3f2e631). Later changes, port
+buffers at placement (commit 995de4b, tried up to placement in P23) and in
+the ECO (commit 191ce7b), have not been through a whole flow. The flow from
+an empty build folder to a sign-off verdict takes about 6.5
 hours on this machine (placement 35 minutes, clock tree stage 85, global
 route with its repairs 46, detailed route 55, ECO 36, finishing 9, views and
 own checks 25, sign-off 55), so `make signoff` from a clean checkout and the
