@@ -95,6 +95,7 @@ V15         6a2b210  CI on a clean clone: CI PASS in 19 minutes 57 seconds, besi
 V16         96c5f2b  CI on a clean clone with the lockup latches and the built clock tree: CI PASS in 23 minutes, beside R18's ECO and R21's clock tree stage; the floorplan check's chain walk had failed on the latches at 960e634 and was fixed
 V17         f6821cb  CI on a clean clone with the global route stage's repairs and the ECO fixes: CI PASS in 20 minutes, beside the global route trial of R21
 V18         d4a5072  CI on a clean clone with port buffers at placement: CI PASS in 15 minutes, beside R22's recorded sign-off run and the R22d ECO
+V19         50d40be  CI on a clean clone with the ECO's port buffer step and R22's records: CI PASS in 14 minutes
 =========== ======== ==================================================================
 
 ``signoff.csv`` is written by ``signoff run signoff/civet_xpb.toml --record``
