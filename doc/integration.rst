@@ -7,22 +7,28 @@ arbiters meet its south edge. Reset and scan enter at the west end and scan
 leaves at the east end.
 
 The tile is laid out but not signed off. The figures on this page come from
-the finished layout of run R14, and each names its source. Treat the views
-built from that layout as previews until the tile is signed off.
+run R22, the latest finished layout, and each names R22 and the report it was
+read from. R22 misses sign-off on setup (-42.5 ps at ``SS``), on hold
+(-0.9 ps at ``FF_aged``, on the input path from ``deq2_queue[1]``), on slew
+(296 pins above 100 ps at ``SS``) and on the layers of its clock tree, where
+252 wires on 111 nets run below M5 beyond pin access. The project overview
+(*Civet-XPB*, section What is closed and what is open) describes each of
+them. Treat the views built from R22 as previews until the tile is signed
+off.
 
 Outline and abutment
 --------------------
 
 The tile is a 5:1 rectangle of 506.25 x 101.25 um with its origin at the
-south-west corner, fixed at RTL freeze. It routes its signals on M1 to M7,
-and its supply grid has rails on M1 and M2 and straps on M5 to M9. The
+south-west corner, fixed at RTL freeze. In R22 its signal wires lie on M2 to
+M7, and its supply grid has rails on M1 and M2 and straps on M5 to M9. The
 abstract blocks M1 to M8 over the whole outline, so no chip signal can cross
 the tile. M9 holds only the tile's supply pins.
 
 Every signal pin is a shape 0.024 um wide that reaches 0.24 um into the tile
-from its edge. The pins are on M5 on the long edges and on M4 at the ends.
-A neighbour that abuts the tile must place its own pins at the same offsets
-along the shared edge and on the same layer.
+from its edge (abstract of R22). The pins are on M5 on the long edges and on
+M4 at the ends. A neighbour that abuts the tile must place its own pins at the
+same offsets along the shared edge and on the same layer.
 
 ================ ============================================== ===== ===== ===============
 Edge             Pins                                           Count Layer Pitch
@@ -34,11 +40,12 @@ West end         ``rst_n``, ``scan_en``, ``scan_mode``,         11    M4
 East end         ``scan_out[7:0]``                              8     M4
 ================ ============================================== ===== ===== ===============
 
-The counts and pitches are those of the R14 layout. The north edge holds
-inputs 0 and 1 in the west half and inputs 2 and 3 in the east half, each link
-with its credit return, and ``clk`` at the midpoint. The south edge holds
-outputs 0 to 3 in the west half and outputs 4 to 7 in the east half, each
-output's link, dequeue request and flags together (93 pins).
+The counts and pitches are those of the pin order files of R22. On the north
+edge the pitch opens to 1.68 um on either side of ``clk``. The north edge
+holds inputs 0 and 1 in the west half and inputs 2 and 3 in the east half,
+each link with its credit return (90 pins), and ``clk`` at the midpoint. The
+south edge holds outputs 0 to 3 in the west half and outputs 4 to 7 in the
+east half, each output's link, dequeue request and flags together (93 pins).
 
 Within a group the pins run from west to east in the order of their names,
 with the bits of a bus from the lowest. An input group is
@@ -76,8 +83,7 @@ Column          Contents
                 and west ends
 =============== ===========================================================
 
-For example, the north file of the R14 layout contains these lines around the
-clock::
+For example, the north file of R22 contains these lines around the clock::
 
     in1_valid,input,M5,251.4360
     clk,input,M5,253.1160
@@ -87,51 +93,65 @@ The script fails and writes no file if a port touches no edge or more than
 one, if a port is on another edge than the one planned for its name, if
 ``clk`` is more than 1 um from the north midpoint, or if a supply port has a
 shape on a layer other than M9. Copies made from the R14 layout are committed
-in ``doc/pins/``. Write them again with ``make pin-order`` whenever the layout
+in ``doc/pins/``. The files of R22 list the same pins at the same offsets and
+differ from those copies only in the comment line, which names another
+database. Write the copies again with ``make pin-order`` whenever the layout
 changes, and copy them from the views folder.
 
 Clock
 -----
 
 ``clk`` enters on M5 at the north midpoint, 253.116 um from the west end and
-0.009 um from the midpoint (pin order file of R14). It is the only clock of
+0.009 um from the midpoint (pin order file of R22). It is the only clock of
 the tile, at 1.0 GHz in functional mode and 100 MHz in scan shift.
 
 The tile's own tree sets the insertion delay that the chip tree must balance.
-The run record *R14: second pass, with the clock gates split and the ECO*
-gives these figures for the extracted R14 layout at ``SS`` with aging
-(sections The project's own checks and Finishing):
+The run record *R22: the built clock tree routed, repaired and signed off*
+gives these figures for the extracted R22 layout at ``SS`` with aging. The
+clock report measured the insertion delay and the skew over all 16,688
+register and macro clock pins (section Own checks on the final database), and
+the sign-off run measured the mean register clock arrival (section Sign-off
+run):
 
 ================================= ============ ============
-Figure                            R14          Target
+Figure                            R22          Target
 ================================= ============ ============
-Insertion delay, latest register  564.8 ps     350 ps
-Skew over the registers           217.1 ps     80 ps
-Mean register clock arrival       about 435 ps
+Insertion delay, latest clock pin 333.9 ps     350 ps
+Skew over the clock pins          54.4 ps      80 ps
+Mean register clock arrival       275.3 ps
 ================================= ============ ============
 
-Balance the chip tree so that the tile's mean register arrival, about 435 ps
-after ``clk`` in R14, lines up with the clock arrival at the neighbours'
-registers. The port budgets below count from that mean. The Liberty views
-also give the tile's insertion delay as the ``max_clock_tree_path`` and
-``min_clock_tree_path`` arcs of ``clk``, which a chip clock tree tool reads.
-The R14 tree misses both targets, and the trials of that record for the next
-run moved the insertion delay, so take the figures again from the next
-layout.
+Balance the chip tree so that the tile's mean register arrival, 275.3 ps
+after ``clk`` at ``SS`` in R22, lines up with the clock arrival at the
+neighbours' registers. The same sign-off run puts the mean at 221.9 ps at
+``TT``, 200.0 ps at ``FF`` and 203.6 ps at ``FF_aged``, and every register at
+a port within 17.6 ps of the mean at every corner (limit 50 ps). The port
+budgets below count from that mean.
+
+The Liberty views also give the tile's insertion delay as the
+``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of ``clk``, which a
+chip clock tree tool reads. In the ``SS`` view of R22 they are 295.9 ps and
+218.3 ps on the rising edge, below the clock report's figures. The
+difference was not traced. R22's tree meets both targets. The tree is built
+again in every run, so take the figures again from each new layout.
 
 Port budgets
 ------------
 
-Every port is registered at the pin inside the tile, and meets the tile
-through one buffer beside its pin, which the placement stage inserts; ``clk``
-meets the clock tree's root inverter instead, and ``scan_en`` and
-``scan_mode``, held constant in the functional mode, meet the scan enable tree
-and the test logic directly. The buffers are not yet in a finished layout:
-R22's, built before them, has eight ports without one. Budgets count from the
-mean clock arrival at the tile's registers, so the chip clock must reach the
-neighbours' registers at that same mean arrival. Minimum delays are 0 ps on
-every port. The functional-mode budgets are as follows, and the time left
-inside the tile is before the 30 ps setup uncertainty.
+Every port is registered at the pin inside the tile. Since commit 995de4b
+the placement stage places one buffer beside the pin of every port except
+three. ``clk`` meets the clock tree's root inverter instead, and ``scan_en``
+and ``scan_mode``, held constant in the functional mode, meet the scan enable
+tree and the test logic directly. R22 was built before that change, and its
+port buffers came from the timing and slew repairs. Eight of its ports meet
+logic with no buffer (R22 sign-off, electrical check): ``scan_out[3]`` to
+``scan_out[7]``, ``rst_n``, ``deq6_ready`` and ``deq1_queue[1]``.
+
+Budgets count from the mean clock arrival at the tile's registers, so the
+chip clock must reach the neighbours' registers at that same mean arrival.
+Minimum delays are 0 ps on every port. The functional-mode budgets are as
+follows, and the time left inside the tile is before the 30 ps setup
+uncertainty.
 
 ==================================== ====================== ====================
 Ports                                External delay         Left inside the tile
@@ -152,7 +172,8 @@ pin to the synchronizer, with no hold check. Every input is assumed to be
 driven by a ``BUFx4_ASAP7_75t_R``, and every output to carry a 5 fF load, so
 a neighbour must not load an output pin with more than 5 fF. In shift mode
 (100 MHz) the input budgets are 35% and the output budgets 40% of the 10 ns
-period.
+period. The SDC views of R22 carry these delays, the driving cell and the
+load.
 
 Reset
 -----
@@ -214,26 +235,30 @@ The tile has eight scan chains from ``scan_in[c]`` at the west end to
 ``scan_out[c]`` at the east end, shifted at up to 100 MHz with ``scan_en`` and
 ``scan_mode`` both high. In functional mode both must be low. The two
 synchronizer flip-flops are not on a chain, and the SRAMs are not tested by
-scan. The lengths are those that the floorplan check counted on the finished
-R14 layout:
+scan. A lockup latch sits wherever a chain passes from one clock group to
+another. The lengths are those that the floorplan check counted on the
+finished R22 layout, and the latches are those that the scan shift check
+traced on it:
 
-===== ============================= ===========
-Chain Pin offset from the south end Flip-flops
-===== ============================= ===========
-0     8.220 um                      2,008
-1     20.316 um                     2,008
-2     32.460 um                     2,008
-3     44.556 um                     2,008
-4     56.700 um                     2,008
-5     68.796 um                     2,008
-6     80.892 um                     2,008
-7     93.036 um                     2,009
-===== ============================= ===========
+===== ============================= =========== ==============
+Chain Pin offset from the south end Flip-flops  Lockup latches
+===== ============================= =========== ==============
+0     8.220 um                      2,018       23
+1     20.316 um                     2,019       24
+2     32.460 um                     2,018       46
+3     44.556 um                     2,019       67
+4     56.700 um                     2,018       111
+5     68.796 um                     2,019       90
+6     80.892 um                     2,018       77
+7     93.036 um                     2,019       82
+===== ============================= =========== ==============
 
-The chains hold 16,065 scan flip-flops in all. ``scan_in[c]`` and
-``scan_out[c]`` are at the same offset at the two ends. The scan flip-flops
-have only an inverting output, so chain 7, whose length is odd, inverts the
-shifted data. Every chain passed the shift simulation on the R14 layout.
+The chains hold 16,148 scan flip-flops and 520 lockup latches in all.
+``scan_in[c]`` and ``scan_out[c]`` are at the same offset at the two ends. A
+chain takes as many shift cycles as it has flip-flops, since the latches add
+none. The scan flip-flops have only an inverting output, so chains 1, 3, 5
+and 7, whose lengths are odd, invert the shifted data. Every chain passed the
+shift simulation on the R22 layout.
 
 Supply
 ------
@@ -241,17 +266,21 @@ Supply
 The supply pins are the tile's M9 straps, ``VDD`` and ``VSS``, 23 of each. They
 are 1.6 um wide, run north to south from y = 2.151 um to y = 99.099 um, and
 repeat every 21.6 um. The first ``VDD`` strap starts at x = 9.96 um and each
-``VSS`` strap starts 3.2 um west of its ``VDD`` strap (LEF of the R14 layout).
+``VSS`` strap starts 3.2 um west of its ``VDD`` strap (abstract of R22).
 The straps stop short of the edges, so connect your M9 grid to them over the
 tile.
 
 The tile's own static IR drop must stay within 3% on each rail from those
-pins. The sign-off run of R14 measured 2.78% on ``VDD`` and 2.89% on ``VSS``
-(*R14: second pass, with the clock gates split and the ECO*, section Sign-off
-run), with the worst points at two clock tap buffers at the centre of the
-strip. The drop in the chip grid up to the pins adds to the tile's own and
-must be budgeted at the chip level. The same run measured 99.9 mW for the
-whole tile on the workload at ``TT``.
+pins. The sign-off run of R22 measured 0.85% on ``VDD`` and 0.92% on ``VSS``
+on the workload at ``TT`` (*R22: the built clock tree routed, repaired and
+signed off*, section Sign-off run). The worst points are at two clock tap
+buffers near x = 410 um, y = 86 um. With every SRAM at full load at ``SS``
+(161.0 mW), the hand-over reports of R22 read 2.32% on ``VDD`` and 2.34% on
+``VSS`` (section Hand-over reports). The drop in the chip grid up to the pins
+adds to the tile's own and must be budgeted at the chip level. The sign-off
+run of R22 measured 99.9 mW for the whole tile on the workload at ``TT``, of
+which 51.0 mW is in the 18 SRAMs. These power and drop figures rest on the
+typical SRAM model and are estimates (see Estimates from the SRAM model).
 
 Hand-off views
 --------------
@@ -287,13 +316,13 @@ has no layout for them, as its GDS files hold only standard cells, so you must
 place the SRAM layouts in those cells, or treat them as black boxes in your
 DRC and LVS runs.
 
-The abstract contains the 506.25 x 101.25 um outline, one pin for each of the
-1,124 signal ports on its edge and layer, obstructions on M1 to M8 and on the
-threshold-voltage implant layers over the whole outline, and the ``VDD``
-(``USE POWER``) and ``VSS`` (``USE GROUND``) pins on M9. The tool blocks M9 as
-well, since the tile uses it. That block is taken out again because it would
-cover the supply pins, and the script checks first that M9 carries nothing but
-the supply.
+The abstract of R22 contains the 506.25 x 101.25 um outline, one pin for each
+of the 1,124 signal ports on its edge and layer, obstructions on M1 to M8 and
+on the threshold-voltage implant layers over the whole outline, and the
+``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``) pins on M9. The tool
+blocks M9 as well, since the tile uses it. That block is taken out again
+because it would cover the supply pins, and the script checks first that M9
+carries nothing but the supply.
 
 Each Liberty view is written in a session of its own with one corner loaded.
 With several corners in one session a fast view would take the slow corner's
@@ -311,8 +340,8 @@ later than the ``FF`` view.
 
 The SDC views are written after the parasitics are read, so their port
 budgets refer to the register nearest the mean clock arrival on the extracted
-wires. ASAP7 has one set of extraction rules, so the four SPEF files hold the
-same values.
+wires, which in R22's views is ``ingress[3].link.buffer[8].word[20]``. ASAP7
+has one set of extraction rules, so the four SPEF files hold the same values.
 
 Estimates from the SRAM model
 -----------------------------
@@ -321,9 +350,11 @@ The SRAM macros have only a typical Liberty view, which serves every corner,
 with a further 10% derate early and late on their delays. These figures rest
 on that view and are estimates:
 
-- the 50.7 mW of the 18 macros at 1 GHz (*Civet-XPB design plan*, section
-  Power) and the 99.9 mW of the whole tile at ``TT`` (R14),
-- the static IR drop of 2.78% and 2.89% (R14), which follows from that power,
+- the 51.0 mW of the 18 macros and the 99.9 mW of the whole tile on the
+  workload at ``TT`` (R22 sign-off),
+- the static IR drop of 0.85% and 0.92% (R22 sign-off), which follows from
+  that power, and the 2.32% and 2.34% at full SRAM load at ``SS`` (R22
+  hand-over reports),
 - the slack of every path that starts or ends at an SRAM pin, at every corner.
 
 The port timing in the Liberty views does not pass through the SRAMs, since

@@ -122,7 +122,7 @@ Run on ``8_final.odb`` with the scripts of commit 154d7af:
   the core placed (final bound 46 to 70%), 8 chains of 2,018 or 2,019 flops.
 - ``clock_report.tcl``: 16,688 sinks, insertion 333.9 ps (limit 350), skew
   54.4 ps (limit 80), both PASS; 380 trunk nets all routed; FAIL on layers:
-  252 trunk wires outside M5 to M7 beyond pin access on 112 nets (R14: 475).
+  252 trunk wires outside M5 to M7 beyond pin access on 111 nets (R14: 475).
   The global route's guides of those nets lie on M5 and M6 with a pin-access
   stack at each pin; the wires below M5 are the detailed router's, mostly M4
   runs of 1 to 16 um beside pins, not yet traced to a cause (the M2 to M5

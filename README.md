@@ -66,7 +66,7 @@ not measured again.
 | Hold at FF, FF_aged and SS | 0 ps | -0.9 ps at FF_aged on one port path | R22 sign-off |
 | Clock skew and insertion at SS with aging | 80 ps and 350 ps | 54.4 ps and 333.9 ps | R22, `clock_report.tcl` |
 | Clock pin slew, port skew | 50 ps, 50 ps | 32.6 ps at TT, 17.6 ps | R22 sign-off |
-| Clock nets above the last buffer on M5 to M7 | all | 252 wires on 112 nets below M5 beyond pin access (R14: 475) | R22, `clock_report.tcl` |
+| Clock nets above the last buffer on M5 to M7 | all | 252 wires on 111 nets below M5 beyond pin access (R14: 475) | R22, `clock_report.tcl` |
 | SLVT share | at most 35% | 8.5% | R22, `vt_share.tcl` |
 | Pin sides and clock pin | as planned | all 1,124 signal ports on their edges, `clk` 0.01 um from the north midpoint | R22, `vt_share.tcl` |
 | Global route | no overflow | no overflow, 30.6% of the tracks | R21 (R22's global route) |
@@ -139,7 +139,7 @@ Open:
   the buffer, so the ECO times it slow until it is routed again. R22d's worst
   hold path (`deq1_queue[1]`, +10 ps in the ECO, -13.7 ps extracted) runs
   through such a net; that this is the cause was not tested.
-- Clock nets below M5: 252 wires on 112 nets above the last buffer level
+- Clock nets below M5: 252 wires on 111 nets above the last buffer level
   (R14: 475). The global route's guides of those nets are on M5 and M6 with
   pin access stacks; the lower wires are the detailed router's, mostly M4
   runs beside pins, cause not yet traced.
