@@ -36,6 +36,8 @@ R22   3f2e631  finished layout, sign-off          -42.5     -4,351.9    -0.9   0
 R22b  3f2e631  second ECO round on R22            -52.9     see record  4.9    0          135   see record
 R22d  92a12c5  ECO with port buffers and margins   -44.8     see record  -13.7  0          0     see record
 P23   b94bc1f  placement with port buffers        -6.1      see record  n/a    n/a        n/a   see record
+R23   2992274  release, make signoff, clean clone -62.0     -8,432.6    6.0    0          0     16,615 um2
+E24   2992274  ECO with calibrated wires on R22   -42.2     see record  -13.8  0          0     see record
 ===== ======== ================================== ========= =========== ====== ========== ===== ==========
 
 Cell area from R04 on includes the tap and end cap cells. Hold is not judged
@@ -70,6 +72,11 @@ R22d is the ECO again on R22's routed database with port buffers and
 margins (the margins were taken out in the commit named); its figures are its
 finishing stage's. P23 is a placement trial on R21's power grid database, with
 figures at the placement stage after its repairs.
+R23 is ``make signoff`` from a clean clone of its commit into an empty build
+folder, the run of release 1.0; its figures are the sign-off's on extracted
+wires (hold at FF_aged), and its DRC count the ECO router's and the
+sign-off's. E24 is the ECO of R23's commit with a calibrated signal wire
+model, on R22's routed database; its figures are its finishing stage's.
 
 Verification runs
 -----------------
@@ -100,7 +107,7 @@ V19         50d40be  CI on a clean clone with the ECO's port buffer step and R22
 
 ``signoff.csv`` is written by ``signoff run signoff/civet_xpb.toml --record``
 (``make signoff SIGNOFF_ARGS=--record``), and holds the main figures of the
-last recorded whole run, R14.
+last recorded whole run, R23.
 
 The mutant record is in ``m01_mutants.rst``. V05 traced the eight chains from
 ``scan_in`` to ``scan_out`` through the placed netlist (2,007, 2,007, 2,008,

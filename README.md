@@ -8,9 +8,9 @@ The pool is sixteen 256x64 SRAM banks written and read in a fixed rotation, and
 two 256x34 link banks with SEC-DED hold the queue links. The tile is one flat
 level, `civet_xpb`, on ASAP7 at 1.0 GHz under the 15-year long-life grade.
 
-![Finished tile, run R22](doc/layout_final.png)
+![Finished tile, run R23](doc/layout_final.png)
 
-The picture is the finished tile of run R22, drawn by `flow/layout_image.py`
+The picture is the finished tile of run R23, drawn by `flow/layout_image.py`
 in its finishing stage: the 18 SRAMs in one row on the centre line (blue),
 scan flip-flops (red) and other cells and fill (green), 506.25 x 101.25 um.
 
