@@ -98,9 +98,9 @@ recorded in the runs folder.
        Outputs 0 to 3 are in the west half and 4 to 7 in the east half.
      - Global-route trial after placement
      - No overflow at global route on the clocked tile, 30.6% of the tracks
-       used (R21), and the detailed router and the ECO's router ended with no
+       used, and the detailed router and the ECO's router ended with no
        violation; the sign-off found 0 router violations, shorts or opens
-       (R22)
+       (R23, release 1.0)
    * - R9
      - The plan put the macro pins on a short side. They are all on the 42 um
        west side on M4, so pairs facing on short sides would need 882 um of
@@ -126,9 +126,10 @@ recorded in the runs folder.
      - The budget is 800 ps of fresh delay between nearby registers and
        750 ps between distant clock taps.
      - Placed timing at ``SS``
-     - Failed: -42.5 ps at 395 endpoints on extracted wires of the finished
-       tile after the ECO, the worst path crossing the strip from the pointer
-       manager to the admission counters (R22 sign-off; R14: -141.1 ps)
+     - Failed: -62.0 ps at 539 endpoints on extracted wires of the finished
+       tile after the ECO, the worst paths crossing the strip inside the
+       admission unit (R23 release sign-off; best -42.5 ps on R22; R14:
+       -141.1 ps)
    * - R12
      - The macros' Liberty gives about 2.8 mW each at 1 GHz, above the 2.0 and
        1.0 mW estimates, and a macro power setting in the power check would add
@@ -137,9 +138,9 @@ recorded in the runs folder.
      - No macro power is added, because the Liberty figures cover the
        estimates. The straps over each macro carry at least 4 mA.
      - Sign-off power and IR
-     - Passed: 99.9 mW on the workload, 0.85% and 0.92% static drop (R22
-       sign-off; R14: 2.78% and 2.89%). The hand-over report counts every
-       macro at 2.83 to 2.85 mW (V12)
+     - Passed: 100.1 mW on the workload, 0.85% and 0.93% static drop (R23
+       release sign-off; R14: 2.78% and 2.89%). The hand-over report counts
+       every macro at 2.845 mW (R23)
    * - R13
      - ``rst_n`` falls just before a clock edge. The synchronizer clears
        asynchronously, so its output falls at any time into the data inputs
@@ -152,7 +153,7 @@ recorded in the runs folder.
      - ``test=reset`` (pulse sampled by one edge), sign-off ``crossings``
        with the synchroniser scheme on ``rst_n``
      - Fixed. ``test=reset`` passed (V06). ``crossings`` passed on the final
-       netlist (R14 and R22 sign-off runs)
+       netlist (R14, R22 and R23 sign-off runs)
    * - R14
      - A 1 ns pulse on ``rst_n`` in traffic gives a reset of a few cycles. A
        cell launched before the sender saw ``credit{i}_reset`` arrives after

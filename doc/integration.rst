@@ -7,26 +7,25 @@ arbiters meet its south edge. Reset and scan enter at the west end and scan
 leaves at the east end.
 
 The tile is laid out but not signed off. The figures on this page come from
-run R22, the latest finished layout, and each names R22 and the report it was
-read from. R22 misses sign-off on setup (-42.5 ps at ``SS``), on hold
-(-0.9 ps at ``FF_aged``, on the input path from ``deq2_queue[1]``), on slew
-(296 pins above 100 ps at ``SS``) and on the layers of its clock tree, where
-252 wires on 111 nets run below M5 beyond pin access. The project overview
-(*Civet-XPB*, section What is closed and what is open) describes each of
-them. Treat the views built from R22 as previews until the tile is signed
-off.
+run R23, the layout of release 1.0, which ``make signoff`` built from a clean
+checkout, and each names R23 and the report it was read from. R23 misses
+sign-off on setup (-62.0 ps at ``SS``), on slew (301 pins above 100 ps at
+``SS``) and on the layers of its clock tree, where 236 wires on 109 nets run
+below M5 beyond pin access. Hold passes at every corner. The project overview
+(*Civet-XPB*, section What is closed and what is open) describes each miss.
+Treat the views built from R23 as previews until the tile is signed off.
 
 Outline and abutment
 --------------------
 
 The tile is a 5:1 rectangle of 506.25 x 101.25 um with its origin at the
-south-west corner, fixed at RTL freeze. In R22 its signal wires lie on M2 to
+south-west corner, fixed at RTL freeze. In R23 its signal wires lie on M2 to
 M7, and its supply grid has rails on M1 and M2 and straps on M5 to M9. The
 abstract blocks M1 to M8 over the whole outline, so no chip signal can cross
 the tile. M9 holds only the tile's supply pins.
 
 Every signal pin is a shape 0.024 um wide that reaches 0.24 um into the tile
-from its edge (abstract of R22). The pins are on M5 on the long edges and on
+from its edge (abstract of R23). The pins are on M5 on the long edges and on
 M4 at the ends. A neighbour that abuts the tile must place its own pins at the
 same offsets along the shared edge and on the same layer.
 
@@ -40,7 +39,7 @@ West end         ``rst_n``, ``scan_en``, ``scan_mode``,         11    M4
 East end         ``scan_out[7:0]``                              8     M4
 ================ ============================================== ===== ===== ===============
 
-The counts and pitches are those of the pin order files of R22. On the north
+The counts and pitches are those of the pin order files of R23. On the north
 edge the pitch opens to 1.68 um on either side of ``clk``. The north edge
 holds inputs 0 and 1 in the west half and inputs 2 and 3 in the east half,
 each link with its credit return (90 pins), and ``clk`` at the midpoint. The
@@ -83,7 +82,7 @@ Column          Contents
                 and west ends
 =============== ===========================================================
 
-For example, the north file of R22 contains these lines around the clock::
+For example, the north file of R23 contains these lines around the clock::
 
     in1_valid,input,M5,251.4360
     clk,input,M5,253.1160
@@ -92,47 +91,45 @@ For example, the north file of R22 contains these lines around the clock::
 The script fails and writes no file if a port touches no edge or more than
 one, if a port is on another edge than the one planned for its name, if
 ``clk`` is more than 1 um from the north midpoint, or if a supply port has a
-shape on a layer other than M9. Copies made from the R14 layout are committed
-in ``doc/pins/``. The files of R22 list the same pins at the same offsets and
-differ from those copies only in the comment line, which names another
-database. Write the copies again with ``make pin-order`` whenever the layout
+shape on a layer other than M9. Copies made from the R23 layout are committed
+in ``doc/pins/``. The pins have stood at the same offsets since R14. Write the
+copies again with ``make pin-order`` whenever the layout
 changes, and copy them from the views folder.
 
 Clock
 -----
 
 ``clk`` enters on M5 at the north midpoint, 253.116 um from the west end and
-0.009 um from the midpoint (pin order file of R22). It is the only clock of
+0.009 um from the midpoint (pin order file of R23). It is the only clock of
 the tile, at 1.0 GHz in functional mode and 100 MHz in scan shift.
 
 The tile's own tree sets the insertion delay that the chip tree must balance.
-The run record *R22: the built clock tree routed, repaired and signed off*
-gives these figures for the extracted R22 layout at ``SS`` with aging. The
-clock report measured the insertion delay and the skew over all 16,688
-register and macro clock pins (section Own checks on the final database), and
-the sign-off run measured the mean register clock arrival (section Sign-off
-run):
+The run record *R23: release run, make signoff from a clean checkout* gives
+these figures for the extracted R23 layout at ``SS`` with aging. The clock
+report measured the insertion delay and the skew over all 16,688 register and
+macro clock pins (section Own checks on the final database), and the release
+sign-off run measured the mean register clock arrival (section Sign-off runs):
 
 ================================= ============ ============
-Figure                            R22          Target
+Figure                            R23          Target
 ================================= ============ ============
-Insertion delay, latest clock pin 333.9 ps     350 ps
-Skew over the clock pins          54.4 ps      80 ps
-Mean register clock arrival       275.3 ps
+Insertion delay, latest clock pin 335.5 ps     350 ps
+Skew over the clock pins          59.8 ps      80 ps
+Mean register clock arrival       271.5 ps
 ================================= ============ ============
 
-Balance the chip tree so that the tile's mean register arrival, 275.3 ps
-after ``clk`` at ``SS`` in R22, lines up with the clock arrival at the
-neighbours' registers. The same sign-off run puts the mean at 221.9 ps at
-``TT``, 200.0 ps at ``FF`` and 203.6 ps at ``FF_aged``, and every register at
-a port within 17.6 ps of the mean at every corner (limit 50 ps). The port
+Balance the chip tree so that the tile's mean register arrival, 271.5 ps
+after ``clk`` at ``SS`` in R23, lines up with the clock arrival at the
+neighbours' registers. The same sign-off run puts the mean at 218.1 ps at
+``TT``, 196.3 ps at ``FF`` and 199.9 ps at ``FF_aged``, and every register at
+a port within 24.0 ps of the mean at every corner (limit 50 ps). The port
 budgets below count from that mean.
 
 The Liberty views also give the tile's insertion delay as the
 ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of ``clk``, which a
-chip clock tree tool reads. In the ``SS`` view of R22 they are 295.9 ps and
-218.3 ps on the rising edge, below the clock report's figures. The
-difference was not traced. R22's tree meets both targets. The tree is built
+chip clock tree tool reads. In the ``SS`` view of R23 they are 297.8 ps and
+215.3 ps on the rising edge, below the clock report's figures. The
+difference was not traced. R23's tree meets both targets. The tree is built
 again in every run, so take the figures again from each new layout.
 
 Port budgets
@@ -142,10 +139,8 @@ Every port is registered at the pin inside the tile. Since commit 995de4b
 the placement stage places one buffer beside the pin of every port except
 three. ``clk`` meets the clock tree's root inverter instead, and ``scan_en``
 and ``scan_mode``, held constant in the functional mode, meet the scan enable
-tree and the test logic directly. R22 was built before that change, and its
-port buffers came from the timing and slew repairs. Eight of its ports meet
-logic with no buffer (R22 sign-off, electrical check): ``scan_out[3]`` to
-``scan_out[7]``, ``rst_n``, ``deq6_ready`` and ``deq1_queue[1]``.
+tree and the test logic directly. In R23 no port meets logic without a
+buffer (release sign-off run, electrical check).
 
 Budgets count from the mean clock arrival at the tile's registers, so the
 chip clock must reach the neighbours' registers at that same mean arrival.
@@ -172,7 +167,7 @@ pin to the synchronizer, with no hold check. Every input is assumed to be
 driven by a ``BUFx4_ASAP7_75t_R``, and every output to carry a 5 fF load, so
 a neighbour must not load an output pin with more than 5 fF. In shift mode
 (100 MHz) the input budgets are 35% and the output budgets 40% of the 10 ns
-period. The SDC views of R22 carry these delays, the driving cell and the
+period. The SDC views of R23 carry these delays, the driving cell and the
 load.
 
 Reset
@@ -237,7 +232,7 @@ The tile has eight scan chains from ``scan_in[c]`` at the west end to
 synchronizer flip-flops are not on a chain, and the SRAMs are not tested by
 scan. A lockup latch sits wherever a chain passes from one clock group to
 another. The lengths are those that the floorplan check counted on the
-finished R22 layout, and the latches are those that the scan shift check
+finished R23 layout, and the latches are those that the scan shift check
 traced on it:
 
 ===== ============================= =========== ==============
@@ -258,7 +253,7 @@ The chains hold 16,148 scan flip-flops and 520 lockup latches in all.
 chain takes as many shift cycles as it has flip-flops, since the latches add
 none. The scan flip-flops have only an inverting output, so chains 1, 3, 5
 and 7, whose lengths are odd, invert the shifted data. Every chain passed the
-shift simulation on the R22 layout.
+shift simulation on the R23 layout.
 
 Supply
 ------
@@ -266,20 +261,20 @@ Supply
 The supply pins are the tile's M9 straps, ``VDD`` and ``VSS``, 23 of each. They
 are 1.6 um wide, run north to south from y = 2.151 um to y = 99.099 um, and
 repeat every 21.6 um. The first ``VDD`` strap starts at x = 9.96 um and each
-``VSS`` strap starts 3.2 um west of its ``VDD`` strap (abstract of R22).
+``VSS`` strap starts 3.2 um west of its ``VDD`` strap (abstract of R23).
 The straps stop short of the edges, so connect your M9 grid to them over the
 tile.
 
 The tile's own static IR drop must stay within 3% on each rail from those
-pins. The sign-off run of R22 measured 0.85% on ``VDD`` and 0.92% on ``VSS``
-on the workload at ``TT`` (*R22: the built clock tree routed, repaired and
-signed off*, section Sign-off run). The worst points are at two clock tap
-buffers near x = 410 um, y = 86 um. With every SRAM at full load at ``SS``
-(161.0 mW), the hand-over reports of R22 read 2.32% on ``VDD`` and 2.34% on
-``VSS`` (section Hand-over reports). The drop in the chip grid up to the pins
-adds to the tile's own and must be budgeted at the chip level. The sign-off
-run of R22 measured 99.9 mW for the whole tile on the workload at ``TT``, of
-which 51.0 mW is in the 18 SRAMs. These power and drop figures rest on the
+pins. The release sign-off run of R23 measured 0.85% on ``VDD`` and 0.93% on
+``VSS`` on the workload at ``TT`` (*R23: release run, make signoff from a
+clean checkout*, section Sign-off runs). The worst points are at two clock
+tap buffers near x = 410 um, y = 86 um. With every SRAM at full load at
+``SS`` (163.0 mW), the hand-over reports of R23 read 2.32% on ``VDD`` and
+2.34% on ``VSS`` (section Hand-over reports). The drop in the chip grid up to
+the pins adds to the tile's own and must be budgeted at the chip level. The
+same sign-off run measured 100.1 mW for the whole tile on the workload at
+``TT``, of which 51.0 mW is in the 18 SRAMs. These power and drop figures rest on the
 typical SRAM model and are estimates (see Estimates from the SRAM model).
 
 Hand-off views
@@ -316,7 +311,7 @@ has no layout for them, as its GDS files hold only standard cells, so you must
 place the SRAM layouts in those cells, or treat them as black boxes in your
 DRC and LVS runs.
 
-The abstract of R22 contains the 506.25 x 101.25 um outline, one pin for each
+The abstract of R23 contains the 506.25 x 101.25 um outline, one pin for each
 of the 1,124 signal ports on its edge and layer, obstructions on M1 to M8 and
 on the threshold-voltage implant layers over the whole outline, and the
 ``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``) pins on M9. The tool
@@ -340,7 +335,7 @@ later than the ``FF`` view.
 
 The SDC views are written after the parasitics are read, so their port
 budgets refer to the register nearest the mean clock arrival on the extracted
-wires, which in R22's views is ``ingress[3].link.buffer[8].word[20]``. ASAP7
+wires, which in R23's views is ``ingress[2].link.buffer[9].word[10]``. ASAP7
 has one set of extraction rules, so the four SPEF files hold the same values.
 
 Estimates from the SRAM model
@@ -350,10 +345,10 @@ The SRAM macros have only a typical Liberty view, which serves every corner,
 with a further 10% derate early and late on their delays. These figures rest
 on that view and are estimates:
 
-- the 51.0 mW of the 18 macros and the 99.9 mW of the whole tile on the
-  workload at ``TT`` (R22 sign-off),
-- the static IR drop of 0.85% and 0.92% (R22 sign-off), which follows from
-  that power, and the 2.32% and 2.34% at full SRAM load at ``SS`` (R22
+- the 51.0 mW of the 18 macros and the 100.1 mW of the whole tile on the
+  workload at ``TT`` (R23 sign-off),
+- the static IR drop of 0.85% and 0.93% (R23 sign-off), which follows from
+  that power, and the 2.32% and 2.34% at full SRAM load at ``SS`` (R23
   hand-over reports),
 - the slack of every path that starts or ends at an SRAM pin, at every corner.
 

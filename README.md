@@ -14,85 +14,91 @@ The picture is the finished tile of run R23, drawn by `flow/layout_image.py`
 in its finishing stage: the 18 SRAMs in one row on the centre line (blue),
 scan flip-flops (red) and other cells and fill (green), 506.25 x 101.25 um.
 
-**The tile is not signed off, and release 1.0 has not been made.** The RTL is
-complete and its testbench passes. It was frozen at commit e7d9523 and changed
-twice since, each time for a recorded reason: the credit drain (commit
-7828eaa, a failing port test) and the configuration unit's input registers
-(commit 44ef2c8, R14's worst setup path).
+**Release 1.0 is not signed off.** Release 1.0 is the commit tagged `v1.0`.
+Its figures all come from run R23 (`runs/r23_release.rst`), which is
+`make signoff` from a clean clone of commit 2992274 into an empty build
+folder. Between 2992274 and `v1.0` only the README, `runs/`, `doc/` and
+`signoff/pending` (its rows rewritten for R23) changed, so the tag builds the
+same tile. The release sign-off on R23's build (`signoff run
+signoff/civet_xpb.toml --release`) ended:
 
-Run R22 is the latest finished layout (`runs/r22_routed_layout.rst`). Its
-detailed route and its ECO route both ended by themselves with no violation,
-and its whole sign-off run passes DRC, LVS, routing, the RTL comparison,
-equivalence, clocks (skew, port skew and clock slew), IR drop, power and
-every check of the design and its testbench. What fails is setup at SS
-(-42.5 ps at 395 endpoints), hold on one port path (-0.9 ps at FF_aged), and
-electrical (slew above 100 ps at 296 pins at SS, and 8 ports without a
-buffer); `signoff/pending` lists each with its figure and cause, and the
-recorded run ends in SIGNOFF OPEN (below).
+    SIGNOFF FAIL civet_xpb (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
-R22 is not a `make` run from a clean checkout: it took R20's placement (flow
-of commit f3af9b3) and R21's clock tree and global route (commits 0416789
-and 5073ae8), and ran the later stage scripts of commit 154d7af with two
-fixes that it found (commits 7e2d70e and 3f2e631). Later changes, port
-buffers at placement (commit 995de4b, tried up to placement in P23) and in
-the ECO (commit 191ce7b), have not been through a whole flow. The flow from
-an empty build folder to a sign-off verdict takes about 6.5
-hours on this machine (placement 35 minutes, clock tree stage 85, global
-route with its repairs 46, detailed route 55, ECO 36, finishing 9, views and
-own checks 25, sign-off 55), so `make signoff` from a clean checkout and the
-release run for version 1.0 have not yet been run.
+Every other check passes, including DRC, LVS, routing, the RTL comparison,
+equivalence, clocks, IR drop and the recorded figures. These items are open,
+each in `signoff/pending` with its cause and the attempts made:
+
+| Item | R23 (release) | Best run | Cause |
+|---|---|---|---|
+| Setup at SS | -62.0 ps, 539 endpoints | -42.5 ps (R22) | cross-strip paths inside the admission unit, about 960 ps of data, whose clocks share only the first part of the tree; the ECO cannot repair them on its own estimates |
+| Data slew at most 100 ps | 301 pins at SS, 23 at TT, 15 at FF | 296 pins at SS (R22) | the ECO repairs slew on placement estimates, which read nets over 30 um about 30% light |
+| Clock nets above the last buffer on M5 to M7 (own check) | 236 wires on 109 nets below M5 | 236 (R23) | most lie beside the M5 supply straps, which the trunk rule's double spacing keeps the wires away from (likely, not tested) |
+
+Hold now passes at every corner (+6.0 ps at FF_aged), every port meets a
+buffer, and the clock tree meets its insertion and skew targets. R22, the
+layout of the README before this release, was built from stage scripts on
+earlier databases rather than by `make`: R23 is worse on setup (-62.0 ps
+against -42.5 ps), better on hold (+6.0 ps against -0.9 ps), has no bare port
+(8 in R22), and 236 clock wires below M5 against 252. The RTL was frozen at
+commit e7d9523 and changed twice since, each time for a recorded reason: the
+credit drain (commit 7828eaa, a failing port test) and the configuration
+unit's input registers (commit 44ef2c8, R14's worst setup path).
+
+R23 took 4 hours 16 minutes from the empty folder to the end of
+`make signoff` (placement 26 minutes, clock tree 29, global route with its
+repairs 29, detailed route 40, ECO 39, finishing 8, views, own checks and
+hand-over reports 27, sign-off 55 beside the release run). `make signoff`
+exits with an error, since its sign-off run fails and the clock report's layer
+check fails (below).
 
 ## Targets and results
 
-Runs are recorded in `runs/`, and `runs/index.rst` lists them. Figures marked
-R22 come from `runs/r22_routed_layout.rst`; "R22 sign-off" means its recorded
-sign-off run (`runs/signoff.csv`). Earlier runs are named where a figure was
-not measured again.
+Every figure below is R23's: "R23 sign-off" means the release sign-off run,
+and the own checks are those that `make signoff` ran on R23's final
+database. Earlier runs are named where a figure was not measured again.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sustained throughput | 100% of offered input beats | 100% | R22 sign-off (bench) |
-| First beat after the slot reaches bank 0 | at most 8 cycles | 4 cycles | R22 sign-off |
-| Bench runs | every run passes | 15 of 15 items pass | R22 sign-off |
-| Mutants, all modules | 85% | 100% (30 of 30) | V14, `make test` |
-| Mutants, control logic | 70% | 95% (19 of 20), the survivor unobservable at the ports | V14; R22 sign-off passes 2 of 2 |
-| RTL coverage, lines and branches | 90% | passed, 3 of 3 items | R22 sign-off |
+| Sustained throughput | 100% of offered input beats | 100% | R23 sign-off (bench) |
+| First beat after the slot reaches bank 0 | at most 8 cycles | 4 cycles | R23 sign-off |
+| Bench runs | every run passes | 15 of 15 items pass | R23 sign-off |
+| Mutants, all modules | 85% | 100% (30 of 30) | V14, `make test`; R23 sign-off passes 2 of 2 |
+| Mutants, control logic | 70% | 95% (19 of 20), the survivor unobservable at the ports | V14; R23 sign-off |
+| RTL coverage, lines and branches | 90% | 99.6% and 98.0% | R23 sign-off |
 | Protocol models | no error, under 5 minutes | no error, 15 s and 122 s | V04, `make model` (33ac8ce) |
-| Size | about 50,000 placed cells, at most 100,000 | 82,812 cells after synthesis, 111,219 logic cells in the layout | R22 sign-off, `vt_share.tcl` |
-| Outline | 5:1 at 48% starting utilization | 506.25 x 101.25 um, 48.2% | R22, `check_floorplan.tcl` |
-| Die area | at most 51,258 um2 | 51,257.8 um2, fixed in the floorplan script | R22 sign-off |
-| Utilization of the finished layout | at most 70% | 58.9% | R22, `vt_share.tcl` |
-| Setup at SS, 5% OCV, 6% aging, 30 ps uncertainty | 0 ps at sign-off | -42.5 ps on extracted wires, 395 endpoints | R22 sign-off |
-| Hold at FF, FF_aged and SS | 0 ps | -0.9 ps at FF_aged on one port path | R22 sign-off |
-| Clock skew and insertion at SS with aging | 80 ps and 350 ps | 54.4 ps and 333.9 ps | R22, `clock_report.tcl` |
-| Clock pin slew, port skew | 50 ps, 50 ps | 32.6 ps at TT, 17.6 ps | R22 sign-off |
-| Clock nets above the last buffer on M5 to M7 | all | 252 wires on 111 nets below M5 beyond pin access (R14: 475) | R22, `clock_report.tcl` |
-| SLVT share | at most 35% | 8.5% | R22, `vt_share.tcl` |
-| Pin sides and clock pin | as planned | all 1,124 signal ports on their edges, `clk` 0.01 um from the north midpoint | R22, `vt_share.tcl` |
-| Global route | no overflow | no overflow, 30.6% of the tracks | R21 (R22's global route) |
-| Detailed routing | no violation | 0 violations, the router's own end after 14 passes in 55 minutes (peak 18,609 MB on 12 threads); ECO route 0 | R22 |
-| DRC and LVS | no error beyond a stock block's | DRC 0 in 113 of 561 windows; LVS 0 shorts, 0 opens | R22 sign-off |
-| Scan | full scan, 8 chains | 8 chains of 2,018 or 2,019 flip-flops with 520 lockup latches, shift simulation passes | R22, `check_floorplan.tcl`, `scan_shift.sh` |
-| No unknown control output after reset (Icarus) | none | none in 182 cycles | `make xcheck`, CI (V17) |
-| Static IR drop | 3% per rail | 0.85% on VDD, 0.92% on VSS | R22 sign-off |
-| Power on the workload at TT | no limit set | 99.9 mW | R22 sign-off |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, slack and electrical open | R22 sign-off |
+| Size | about 50,000 placed cells, at most 100,000 | 82,812 cells after synthesis, 112,558 logic cells in the layout | R23 sign-off, `vt_share.tcl` |
+| Outline | 5:1 at 48% starting utilization | 506.25 x 101.25 um, 48.2% | R23, `check_floorplan.tcl` |
+| Die area | at most 51,258 um2 | 51,257.8 um2, fixed in the floorplan script | R23 sign-off |
+| Utilization of the finished layout | at most 70% | 59.2% | R23, `vt_share.tcl` |
+| Setup at SS, 5% OCV, 6% aging, 30 ps uncertainty | 0 ps at sign-off | -62.0 ps on extracted wires, 539 endpoints | R23 sign-off |
+| Hold at FF, FF_aged and SS | 0 ps | +6.0 ps at FF_aged, +8.7 ps at FF | R23 sign-off |
+| Clock skew and insertion at SS with aging | 80 ps and 350 ps | 59.8 ps and 335.5 ps | R23, `clock_report.tcl` |
+| Clock pin slew, port skew | 50 ps, 50 ps | 32.8 ps at TT, 24.0 ps | R23 sign-off |
+| Clock nets above the last buffer on M5 to M7 | all | 236 wires on 109 nets below M5 beyond pin access | R23, `clock_report.tcl` |
+| Data slew | 100 ps | 301 pins over at SS (worst 153.2 ps), 23 at TT, 15 at FF | R23 sign-off |
+| Capacitance and fanout | the cells' limits | no pin over | R23 sign-off |
+| Port buffers | every port through a buffer at its pin | 0 ports without one | R23 sign-off |
+| SLVT share | at most 35% | 8.7% | R23, `vt_share.tcl` |
+| Pin sides and clock pin | as planned | all 1,124 signal ports on their edges, `clk` 0.01 um from the north midpoint | R23, `vt_share.tcl` |
+| Global route | no overflow | no overflow, 30.6% of the tracks | R23 |
+| Detailed routing | no violation | 0 violations at the router's own end after 22 passes in 40 minutes (peak 18,684 MB on 12 threads); ECO route 0 | R23 |
+| DRC and LVS | no error beyond a stock block's | DRC 0 violations (83,846 markers in rules that stock blocks break); LVS 0 shorts, 0 opens | R23 sign-off |
+| Scan | full scan, 8 chains | 8 chains of 2,018 or 2,019 flip-flops with 520 lockup latches, shift simulation passes | R23, `check_floorplan.tcl`, `scan_shift.sh` |
+| No unknown control output after reset (Icarus) | none | none in 182 cycles | R23, `make xcheck` |
+| Static IR drop | 3% per rail | 0.85% on VDD, 0.93% on VSS | R23 sign-off |
+| Power on the workload at TT | no limit set | 100.1 mW, 51.0 mW of it in the SRAMs (estimates) | R23 sign-off |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL under the release bars: 27 checks pass, slack and electrical fail | R23 sign-off |
 
-R22's recorded sign-off run (`signoff run signoff/civet_xpb.toml -j 12
---record`, both modes and four corners, 50 minutes, with `signoff/pending`
-listing what fails on R22) ended:
+The sign-off run at the end of `make signoff` (`signoff run
+signoff/civet_xpb.toml -j 8 --record`) gave the same figures and ended:
 
-    SIGNOFF OPEN civet_xpb (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL civet_xpb (not signed off): 26 passed; failed: slack; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Passed: lock, size, structure, design, placement, crossings, lvs, coverage,
-bench, gatesim, drc, equiv, mutants, rtl, grid, parasitics, corners, macros,
-power, exceptions, constrained, clocks, sdc, ir, routing and goals. Open under
-`signoff/pending`: slack (setup -42.5 ps at SS, hold -0.9 ps at FF_aged) and
-electrical (slew at 296 pins at SS, 8 ports without a buffer). An earlier run
-on the same layout, before `signoff/pending` was rewritten, ended in SIGNOFF
-FAIL only on rows written for R14 that nothing failed under any more and on
-R14's recorded figures. `runs/r22_routed_layout.rst` gives each check's line,
-and `runs/signoff.csv` holds the recorded run's main figures.
+Slack failed there only because `signoff/pending` still held R22's hold row,
+under which nothing fails on R23; setup and electrical were open under their
+rows. `signoff/pending` has been written for R23 since.
+`runs/r23_release.rst` gives each check's line, and `runs/signoff.csv` holds
+the recorded figures.
 
 ## What is closed and what is open
 
@@ -100,64 +106,66 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`, `doc/units.rst`)
 the review table (`doc/design_review.rst`, rows R1 to R18), the two Murphi
 models, the reference model and the self-checking testbench, the complete RTL
 at full size, the constraints for both modes, the grade script, and a flow
-that runs from synthesis to the GDS, the hand-off views, the pin orders and
-the hand-over reports under `make`. The outline is fixed at 506.25 x
-101.25 um, within the die area limit of 51,258 um2. On R22's layout the
-detailed router and the ECO's router both end with no violation, and the
-sign-off's DRC, LVS, routing, RTL comparison, clock and IR checks pass.
+that runs under `make` from a clean checkout to the GDS, the hand-off views,
+the pin orders and the hand-over reports (R23). The outline is fixed at
+506.25 x 101.25 um, within the die area limit of 51,258 um2. On R23's layout
+the detailed router and the ECO's router both end with no violation, and the
+sign-off passes DRC, LVS, routing, the RTL comparison, equivalence, hold at
+every corner, clocks, port buffers, IR drop and power.
 
 Open:
 
-- Setup on extracted wires: -42.5 ps at SS on R22 (R14: -141.1 ps). The
-  global route stage's repairs left -11.6 ps on their estimates, the
-  extraction of the detailed route read -74.7 ps, and the ECO repaired to
-  +0.04 ps on placement estimates for the nets it changed, which the
-  extraction then read as -42.5 ps. A second ECO round on R22's layout
-  (R22b) read exactly the sign-off's -42.5 ps before its repairs, but its
-  router stopped at 135 violations after 30 passes and its setup came out at
-  -52.9 ps, so rounds are not kept. Margins in the ECO (R22d: 40 ps setup,
-  10 ps hold, 20% slew) made it five times larger and read -44.8 ps setup and
-  -13.7 ps hold, so they are not kept either. The worst path crosses the strip
-  from the pointer manager's queue status to the admission counters through a
-  chain of long-wire buffers. Untried: estimates from an incremental global
-  route for the ECO's changed nets, and larger margins at the global route
-  stage, whose estimates read 63 ps early against R22's extraction.
-- Hold: one port path (`deq2_queue[1]` into `engine[2].reader`) misses by
-  0.9 ps at FF_aged on R22; the ECO repaired hold to a 5 ps margin on its
-  estimates.
-- Electrical: slew above 100 ps at 296 pins at SS on R22 (R14: 1,322), 32 at
-  TT and 20 at FF, after an ECO that repaired slew on its estimates. Eight
-  ports meet a flop or a gate with no buffer; commit 995de4b buffers every
-  port at placement and keeps the buffers through the repairs, not yet run
-  through a whole flow (a placement trial of it, P23, buffered 373 inputs
-  and 748 outputs, left no port bare and read -6.1 ps after its repairs
-  against R20's -76.6 ps), and the ECO buffers any port left bare (commit
-  191ce7b, after R22d's first form of it looped the output ports back on
-  themselves; the fixed step buffered 15 ports of R22's final database in a
-  scratch session, not routed). A weakness of that step: the port's own net
-  keeps its extracted values, which still count the loads that moved behind
-  the buffer, so the ECO times it slow until it is routed again. R22d's worst
-  hold path (`deq1_queue[1]`, +10 ps in the ECO, -13.7 ps extracted) runs
-  through such a net; that this is the cause was not tested.
-- Clock nets below M5: 252 wires on 111 nets above the last buffer level
-  (R14: 475). The global route's guides of those nets are on M5 and M6 with
-  pin access stacks; the lower wires are the detailed router's, mostly M4
-  runs beside pins, cause not yet traced.
+- Setup on extracted wires: -62.0 ps at SS on R23 at 539 endpoints (R22:
+  -42.5 ps, R14: -141.1 ps). The worst paths run inside the admission unit
+  across the strip, from `admission.stage_queue[0]` to
+  `admission.held_any[8]` and its neighbours: about 960 ps of data through
+  long wires of up to seven repeaters, with the capture clock 69.5 ps ahead
+  of the launch clock under the derates, of which clock reconvergence gives
+  back 24.7 ps. R23's global route stage left -44.0 ps on its estimates, and
+  its ECO could not repair below -43.0 ps on its own (RSZ-0062), so the ECO
+  is not the only limit. On R22 the ECO reached +0.04 ps on placement
+  estimates for the nets it changed and the extraction read -42.5 ps. E24
+  ran that ECO with a signal wire model calibrated on R22's extraction (long
+  nets carry about 30% more capacitance than the kit's model) and came out
+  at -42.2 ps: the gap is spread a few picoseconds a stage over long buffer
+  chains, so no single wire model closes it. A second ECO round (R22b,
+  -52.9 ps and a stuck router) and margins in the ECO (R22d, -44.8 ps) were
+  not kept either. Untried: a later clock on the admission registers,
+  keeping the admission unit together in placement, and registering the
+  written queue number nearer its loads, which is an RTL change.
+- Electrical: slew above 100 ps at 301 pins at SS on R23, 23 at TT and 15 at
+  FF and FF_aged (worst 153.2 ps at `_109332_/A1`). The ECO repairs slew on
+  placement estimates, which read nets over 30 um about 30% light; the
+  remaining pins were not traced one by one. Capacitance, fanout and port
+  buffers pass.
+- Clock nets below M5: 236 wires on 109 nets above the last buffer level on
+  R23 (R22: 252, R14: 475). A scan of the final database put 143 of them
+  within 0.3 um of an M5 supply strap, 109 as jogs shorter than 1 um between
+  two M5 tracks and 127 as runs of 1 to 34 um, most at the input of a tap or
+  gate buffer. The likely cause, not tested, is that the trunk rule's double
+  spacing keeps the wires off the M5 tracks beside each strap. Untried:
+  keeping clock buffers off those tracks.
+- The ECO's step that buffers a bare port has two weaknesses, neither of
+  which acted in R23, whose placement stage left no port bare. The port's own
+  net keeps its extracted values, which still count the loads that moved
+  behind the buffer, so the ECO times it slow. E24 and R22d both read
+  -13.7 to -13.8 ps of hold at FF on `deq1_queue[1]` after the ECO had met
+  hold on its estimates, which this likely explains (not tested). And in a
+  scratch session, a net that the SPEF read after the estimate did not name
+  was left with no wire capacitance, so the step's new nets are likely timed
+  without wire until a repair touches them.
 - The router's slow corner under the south ends of banks 10 and 11
-  (x = 380 to 400 um, y = 20 to 40 um) holds most of the late violations in
-  every run; R22's census shows neither more cells nor more pins there than
-  elsewhere, but 349 seven-pin OA222x2 selects beside 365 BUFx6f. The router
-  clears it in R22; placement padding there is untried.
-- Hold buffers: the lockup latches (520 on R22) took most scan shifts off the
+  (x = 380 to 400 um, y = 20 to 40 um) held most of the late violations in
+  R18 to R22, where a census showed 349 seven-pin OA222x2 selects beside 365
+  BUFx6f. R23's route was not examined for it; placement padding there is
+  untried.
+- Hold buffers: the lockup latches (520 on R23) took most scan shifts off the
   hold repair; a gate's copies, which the clock tree stage cuts after the
   chains are stitched, get no latch between them, and their shifts are left
-  to the hold repair.
+  to the hold repair (1,663 hold buffers at the clock tree stage of R23).
 - Placement density: spreading the cells over the whole strip (R19) cost
   about 80 ps of setup after the clock tree stage and 140 ps at the global
   route, so it was not kept.
-- Run time and release: the clean-checkout `make signoff` and the release run
-  (`signoff run signoff/civet_xpb.toml --release`), the release name and the
-  `v1.0` tag are not done; the run takes about 6.5 hours (above).
 - More than eight superseded cells of one input in one write window still
   count a rotation late in the credit drain (commit 7828eaa); the port test
   cannot build such a chain, so that case is unchecked.
@@ -220,7 +228,7 @@ router in the routing stage and the ECO), since a different thread count is a
 different run.
 Make `build/` a link to a folder outside the checkout if you want to keep
 results between checkouts. The detailed router runs on jemalloc and reached
-18,609 MB at its peak on this tile (R22, 12 threads; 38,663 MB in R18), so run nothing large beside
+19,485 MB at its peak on this tile (R23's ECO route, 12 threads; 38,663 MB in R18), so run nothing large beside
 `make route` or `make eco`. Never run `make -n signoff`: make runs a recipe
 that calls `$(MAKE)` even under `-n`, and that starts the sign-off run.
 
