@@ -135,8 +135,9 @@ the hand-over repeats the own check above, with its layer failure.
 Sign-off runs
 -------------
 
-Two sign-off runs read R23's build folder: the release run and the one that
-``make signoff`` ran at its end.
+Three sign-off runs read R23's build folder: the release run, the one that
+``make signoff`` ran at its end, and a recorded run after ``signoff/pending``
+had been written for R23.
 
 Release run
 ~~~~~~~~~~~
@@ -202,6 +203,21 @@ civet_xpb:slack:hold/*: remove the row``), with setup open under its row,
 and electrical was open under its row. ``runs/signoff.csv`` holds this run's
 figures. ``make signoff`` also reported the clock report's failure
 (``make: clock-report failed``) and exits with an error.
+
+Recorded run with the pending rows of R23
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/civet_xpb.toml -j 7 --record --out
+build/signoff/r23_pending`` from a clean clone of commit 47c7f36, whose
+``signoff/pending`` holds R23's rows (setup, electrical and the clock layer
+row, with the hold row gone), on the same build folder, in 52 minutes::
+
+    figures: bench_throughput_pct=100 bench_first_beat_cycles=4 synth_cells=82812 die_area_um2=51258 core_area_um2=48652 cell_area_um2=16615 wire_length_um=1.3211e+06 power_mw=100.08 period_ns=1 setup_slack_ns=-0.061951 hold_slack_ns=0.006015 timed_endpoints=69917 exceptions=8 excepted_endpoints=72 max_delays_ns=11
+    SIGNOFF OPEN civet_xpb (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+So all that fails on R23 is on the pending list. Its figures equal those of
+the two runs above, and the ``runs/signoff.csv`` that it wrote equals the one
+from ``make``'s run.
 
 
 Against the README before the release

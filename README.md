@@ -96,7 +96,9 @@ signoff/civet_xpb.toml -j 8 --record`) gave the same figures and ended:
 
 Slack failed there only because `signoff/pending` still held R22's hold row,
 under which nothing fails on R23; setup and electrical were open under their
-rows. `signoff/pending` has been written for R23 since.
+rows. With `signoff/pending` written for R23 (commit 47c7f36), a recorded
+run on the same build ended `SIGNOFF OPEN civet_xpb (not signed off): 26
+passed; open: slack, electrical`, so all that fails is on the pending list.
 `runs/r23_release.rst` gives each check's line, and `runs/signoff.csv` holds
 the recorded figures.
 
