@@ -103,6 +103,7 @@ V16         96c5f2b  CI on a clean clone with the lockup latches and the built c
 V17         f6821cb  CI on a clean clone with the global route stage's repairs and the ECO fixes: CI PASS in 20 minutes, beside the global route trial of R21
 V18         d4a5072  CI on a clean clone with port buffers at placement: CI PASS in 15 minutes, beside R22's recorded sign-off run and the R22d ECO
 V19         50d40be  CI on a clean clone with the ECO's port buffer step and R22's records: CI PASS in 14 minutes
+V20         14079dc  CI on a clean clone with R23's records and pending rows: CI PASS in 15 minutes, the four-state check, both credit timing chains and the early sign-off run pass
 =========== ======== ==================================================================
 
 ``signoff.csv`` is written by ``signoff run signoff/civet_xpb.toml --record``

@@ -202,7 +202,8 @@ faults and the early sign-off run. It passed on clean clones at commits
 (22.5 minutes, the first with the test command in the background) and
 6a2b210 (20 minutes, beside the end of R16's route), 96c5f2b (23 minutes,
 beside R18's ECO), f6821cb (20 minutes), d4a5072 (15 minutes, with port
-buffers at placement) and 50d40be (14 minutes).
+buffers at placement), 50d40be (14 minutes) and 14079dc (15 minutes, the
+release records).
 
 | Target | What it does |
 |---|---|
