@@ -28,7 +28,7 @@ Global route and repairs     29       no overflow, 30.6% of the tracks, -55.2 ps
 Detailed route               40       0 violations after 22 passes
 ECO                          39       -73.5 ps before, -43.0 ps on estimates after (RSZ-0062), 950 slew buffers, 2 hold buffers, ECO route 0 violations
 Finishing                    8        -62.0 ps setup, +6.0 ps hold on extracted wires
-Views and own checks         28       views, pin orders, own checks and hand-over reports (below)
+Views and own checks         27       views, pin orders, own checks and hand-over reports (below)
 Sign-off                     55       ``make``'s own run, beside the release run (below)
 ============================ ======== ===================================================================
 
