@@ -617,6 +617,7 @@ package xpb_model;
           int q = address - REG_RESERVE;
           if (value < RESERVE_MINIMUM) return 1;
           if (value > CELL_BUDGET || reserve_sum() - reserve[q] + int'(value) > CELL_BUDGET) return 1;
+          if (int'(value) > reserve[q] && int'(value) - reserve[q] > unpromised_space()) return 1;
           if (int'(value) < reserve[q]) owed_bound[q] += reserve[q] - int'(value);
           reserve[q] = value;
         end

@@ -129,6 +129,7 @@ module civet_xpb (
 
   // Ingress
   logic [NUM_INPUTS-1:0]                     arrive_valid;
+  logic [NUM_INPUTS-1:0]                     drop_valid;
   logic [NUM_INPUTS-1:0][2:0]                arrive_output;
   logic [NUM_INPUTS-1:0]                     discard_leave_valid;
   logic [NUM_INPUTS-1:0][QUEUE_WIDTH-1:0]    discard_leave_queue;
@@ -324,6 +325,7 @@ module civet_xpb (
       .link_data         (link_data[input_index]),
       .credit_available  (credit_available),
       .arrive_valid      (arrive_valid[input_index]),
+      .drop_valid        (drop_valid[input_index]),
       .arrive_output     (arrive_output[input_index]),
       .leave_valid       (discard_leave_valid[input_index]),
       .leave_queue       (discard_leave_queue[input_index]),
@@ -529,6 +531,7 @@ module civet_xpb (
     .reset           (reset_admission),
     .phase           (admission_phase),
     .arrive_valid    (arrive_valid),
+    .drop_valid      (drop_valid),
     .arrive_output   (arrive_output),
     .leave_valid     (leave_valid),
     .leave_queue     (leave_queue),

@@ -7,6 +7,7 @@ module xpb_admission
   input  logic                                   reset,
   input  logic [PHASE_WIDTH-1:0]                 phase,
   input  logic [NUM_INPUTS-1:0]                  arrive_valid,
+  input  logic [NUM_INPUTS-1:0]                  drop_valid,
   input  logic [NUM_INPUTS-1:0][2:0]             arrive_output,
   input  logic [1:0]                             leave_valid,
   input  logic [1:0][QUEUE_WIDTH-1:0]            leave_queue,
@@ -94,6 +95,11 @@ module xpb_admission
   // Arrivals and leaves by queue
   logic [NUM_QUEUES-1:0]                         arrive_hit;
   logic [NUM_QUEUES-1:0]                         arrive_ok;
+  logic [NUM_QUEUES-1:0]                         drop_hit;
+  logic [NUM_QUEUES-1:0]                         drop_ok;
+  logic [NUM_QUEUES-1:0]                         drop_frees;
+  logic [NUM_INPUTS-1:0]                         drop_frees_input;
+  logic [2:0]                                    drop_gain;
   logic [1:0]                                    leave_count [NUM_QUEUES];
 
   // Leave slots for the shared space
@@ -123,6 +129,7 @@ module xpb_admission
   logic [NUM_QUEUES-1:0]                         held_keep_any;
   logic [NUM_QUEUES-1:0]                         held_lowered_any;
   logic [1:0]                                    stage_held_any [NUM_INPUTS];
+  logic [EXCESS_WIDTH-1:0]                       excess_left [NUM_QUEUES];
   logic [EXCESS_WIDTH-1:0]                       excess_keep [NUM_QUEUES];
   logic [EXCESS_WIDTH-1:0]                       excess_raised [NUM_QUEUES];
   logic [EXCESS_WIDTH-1:0]                       write_excess [NUM_QUEUES];
@@ -133,6 +140,11 @@ module xpb_admission
   logic [7:0]                                    write_value;
   logic [COUNT_WIDTH-1:0]                        write_old;
   logic [LENGTH_WIDTH:0]                         write_sum;
+  logic [COUNT_WIDTH-1:0]                        write_old_next;
+  logic [COUNT_WIDTH-1:0]                        check_dip_next;
+  logic signed [SPACE_WIDTH-1:0]                 check_margin;
+  logic [SPACE_WIDTH:0]                          check_total;
+  logic                                          write_covered;
   logic                                          write_fits;
   logic [NUM_QUEUES-1:0]                         write_mask;
   logic [NUM_QUEUES-1:0]                         write_select;
@@ -224,9 +236,10 @@ module xpb_admission
   end
 
   // Test 8 (A + 1 - r) < S 2^code as 8 (A - r) < S 2^code - 8
+  // A dropped cell is left out: it lands only on a failed queue, which sends no credit.
   always_comb begin
     for (int j = 0; j < NUM_OUTPUTS; j++) begin
-      next_excess[j] = excess_keep[{next_input, 3'(j)}];
+      next_excess[j] = excess_left[{next_input, 3'(j)}];
       for (int n = 0; n < 5; n++) begin
         fits[n][j] = SCALED_WIDTH'(8) < scaled_space[n]
                   && $signed(space_shifted[n]) > 11'sd0
@@ -244,13 +257,14 @@ module xpb_admission
     end else begin
       threshold_alpha <= alpha_code;
       for (int n = 0; n < 5; n++) begin
-        threshold_fits[n] <= fits[n];
+        threshold_fits[n] <= request_valid ? '0 : fits[n];
       end
     end
   end
 
-  // Hold credits beyond the reserve for a cycle after a reserve write or an
-  // alpha change, which the early test has not seen
+  // Hold credits beyond the reserve at the edge of a reserve write, so that
+  // none takes the space that the write's check has counted, and for a cycle
+  // after it or after an alpha change, which the early test has not seen
   assign threshold_hold = stage_request || threshold_alpha != alpha_code;
 
   always_comb begin
@@ -332,8 +346,11 @@ module xpb_admission
   // Decode arrivals and leaves
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      arrive_hit[q] = arrive_valid[q / NUM_OUTPUTS] && arrive_output[q / NUM_OUTPUTS] == 3'(q % NUM_OUTPUTS);
+      drop_hit[q] = drop_valid[q / NUM_OUTPUTS] && arrive_output[q / NUM_OUTPUTS] == 3'(q % NUM_OUTPUTS);
+      arrive_hit[q] = (arrive_valid[q / NUM_OUTPUTS] || drop_valid[q / NUM_OUTPUTS])
+                   && arrive_output[q / NUM_OUTPUTS] == 3'(q % NUM_OUTPUTS);
       arrive_ok[q] = arrive_hit[q] && sent[q] != '0;
+      drop_ok[q] = drop_hit[q] && sent[q] != '0;
       leave_count[q] = 2'(late_leave_valid[0] && late_leave_queue[0] == QUEUE_WIDTH'(q))
                      + (late_leave_valid[1] && late_leave_queue[1] == QUEUE_WIDTH'(q) ? discard_amount : 2'd0);
     end
@@ -399,11 +416,34 @@ module xpb_admission
 
   assign gain = slot_gain[0] + slot_gain[1];
 
+  // A cell dropped for a failed queue uses its credit and takes no address, so
+  // A(q) falls by one, and max(A, r) with it while the queue is above its
+  // reserve after this edge's leaves. That gain joins the space at the next
+  // edge, off the credit choice, so the space is never overstated.
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      drop_frees[q] = drop_ok[q] && !excess_left[q][EXCESS_WIDTH-1] && excess_left[q] != '0;
+    end
+    for (int i = 0; i < NUM_INPUTS; i++) begin
+      drop_frees_input[i] = drop_frees[i * NUM_OUTPUTS +: NUM_OUTPUTS] != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_gain <= '0;
+    end else begin
+      drop_gain <= 3'(drop_frees_input[0]) + 3'(drop_frees_input[1])
+                 + 3'(drop_frees_input[2]) + 3'(drop_frees_input[3]);
+    end
+  end
+
   // Update the shared space
   // A reserve write lowers the space by its value at once, and the exact
   // change replaces that two edges later, so the space is never overstated.
   assign settle_change = SPACE_WIDTH'(settle_dip) - SPACE_WIDTH'(settle_max_new) + SPACE_WIDTH'(settle_max_old);
-  assign space_base = space + settle_change + SPACE_WIDTH'(space_owed) - (write_valid ? SPACE_WIDTH'(write_value) : SPACE_WIDTH'(0));
+  assign space_base = space + settle_change + SPACE_WIDTH'(space_owed) + SPACE_WIDTH'(drop_gain)
+                    - (write_valid ? SPACE_WIDTH'(write_value) : SPACE_WIDTH'(0));
 
   // Form every possible next space early and pick one with the late credit
   always_comb begin
@@ -437,13 +477,11 @@ module xpb_admission
       write_valid <= request_valid;
       write_queue <= request_queue;
       write_value <= request_value;
-      if (write_valid && write_fits && write_queue == request_queue) begin
-        write_old <= write_value;
-      end else begin
-        write_old <= reserve[request_queue];
-      end
+      write_old <= write_old_next;
     end
   end
+
+  assign write_old_next = write_valid && write_fits && write_queue == request_queue ? write_value : reserve[request_queue];
 
   // Mark the queues that a write holds back in the next cycle
   // The mask covers the write edge and the cycle after it, and comes from a
@@ -480,9 +518,31 @@ module xpb_admission
     end
   end
 
-  // Check a reserve write against the budget
+  // Check a reserve write against the budget and the shared space
+  // A raise by d can take max(A, r) up by at most d, so it is taken only while
+  // the space covers d. The space register still lacks the value of each of
+  // the two writes before, which it takes off at once, and the exact change
+  // of neither. The margin, formed a cycle early, puts back the settling
+  // write's exact change and the staged write's value less its raise, and
+  // takes off this write's raise: space + margin = S' - d, where S' is never
+  // above S. No credit takes space at this edge, so S stays at zero or above
+  // and no raise holds a credit within the reserve.
   assign write_sum = (LENGTH_WIDTH+1)'(reserve_sum) - (LENGTH_WIDTH+1)'(write_old) + (LENGTH_WIDTH+1)'(write_value);
-  assign write_fits = write_sum <= (LENGTH_WIDTH+1)'(CELL_BUDGET);
+  assign check_total = {space[SPACE_WIDTH-1], space} + {check_margin[SPACE_WIDTH-1], check_margin};
+  assign write_covered = write_value <= write_old || !check_total[SPACE_WIDTH];
+  assign write_fits = write_sum <= (LENGTH_WIDTH+1)'(CELL_BUDGET) && write_covered;
+
+  // The staged write's value less its raise: its old value for an accepted raise, else its value
+  assign check_dip_next = !write_valid ? '0 : write_fits && write_value > write_old ? write_old : write_value;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      check_margin <= '0;
+    end else begin
+      check_margin <= SPACE_WIDTH'(stage_dip) - SPACE_WIDTH'(stage_max_new) + SPACE_WIDTH'(stage_max_old)
+                    + SPACE_WIDTH'(check_dip_next) + SPACE_WIDTH'(write_old_next) - SPACE_WIDTH'(request_value);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -616,8 +676,8 @@ module xpb_admission
   // zero, so the choice does not wait for a test of eight bits.
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      promised_keep[q] = promised[q] - COUNT_WIDTH'(leave_count[q]);
-      promised_raised[q] = promised[q] + COUNT_WIDTH'(1) - COUNT_WIDTH'(leave_count[q]);
+      promised_keep[q] = promised[q] - COUNT_WIDTH'(leave_count[q]) - COUNT_WIDTH'(drop_ok[q]);
+      promised_raised[q] = promised[q] + COUNT_WIDTH'(1) - COUNT_WIDTH'(leave_count[q]) - COUNT_WIDTH'(drop_ok[q]);
       sent_keep[q] = sent[q] - COUNT_WIDTH'(arrive_ok[q]);
       sent_raised[q] = sent[q] + COUNT_WIDTH'(1) - COUNT_WIDTH'(arrive_ok[q]);
       held_keep[q] = held[q] + COUNT_WIDTH'(arrive_ok[q] && debt[q] == '0);
@@ -625,15 +685,17 @@ module xpb_admission
       held_lowered[q] = held[q] - COUNT_WIDTH'(1) + COUNT_WIDTH'(arrive_ok[q] && debt[q] == '0);
       held_keep_any[q] = held_keep[q] != '0;
       held_lowered_any[q] = held_lowered[q] != '0;
-      excess_keep[q] = excess[q] - EXCESS_WIDTH'(leave_count[q]);
-      excess_raised[q] = excess[q] + EXCESS_WIDTH'(1) - EXCESS_WIDTH'(leave_count[q]);
+      excess_left[q] = excess[q] - EXCESS_WIDTH'(leave_count[q]);
+      excess_keep[q] = excess_left[q] - EXCESS_WIDTH'(drop_ok[q]);
+      excess_raised[q] = excess_left[q] + EXCESS_WIDTH'(1) - EXCESS_WIDTH'(drop_ok[q]);
     end
   end
 
   // Take A(q) - r(q) again for a written queue, which sends no credit at that edge
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      write_excess[q] = EXCESS_WIDTH'(promised[q]) - EXCESS_WIDTH'(write_value) - EXCESS_WIDTH'(leave_count[q]);
+      write_excess[q] = EXCESS_WIDTH'(promised[q]) - EXCESS_WIDTH'(write_value) - EXCESS_WIDTH'(leave_count[q])
+                      - EXCESS_WIDTH'(drop_ok[q]);
     end
   end
 

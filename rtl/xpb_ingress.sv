@@ -19,6 +19,7 @@ module xpb_ingress
   // Admission
   input  logic [NUM_QUEUES-1:0]         credit_available,
   output logic                          arrive_valid,
+  output logic                          drop_valid,
   output logic [2:0]                    arrive_output,
   output logic                          leave_valid,
   output logic [QUEUE_WIDTH-1:0]        leave_queue,
@@ -97,6 +98,7 @@ module xpb_ingress
   logic                      refuse_config;
   logic                      no_credit;
   logic                      accept_pool;
+  logic                      drop_failed;
   logic                      record_accept;
   cell_kind_t                next_kind;
   logic                      pool_cut;
@@ -212,6 +214,9 @@ module xpb_ingress
   assign no_credit = start && !config_cell && !credit_available[arrival_queue];
   assign accept_pool = start && !config_cell && credit_available[arrival_queue] && !queue_failed[arrival_queue];
 
+  // A cell for a failed queue that holds a credit uses it and is dropped
+  assign drop_failed = start && !config_cell && credit_available[arrival_queue] && queue_failed[arrival_queue];
+
   // Accept the same cell again from the copies, for the pending record
   assign record_accept = pin_valid_copy && pin_sop_copy && !config_cell && credit_available[{INPUT_NUMBER, pin_type_copy}] && !queue_failed[{INPUT_NUMBER, pin_type_copy}];
 
@@ -272,13 +277,16 @@ module xpb_ingress
   end
 
   // Report the arrival to admission and the pointer manager
+  // A cell dropped for a failed queue is reported to admission only, which takes its credit back
   always_ff @(posedge clk) begin
     if (reset) begin
       arrive_valid <= 1'b0;
+      drop_valid <= 1'b0;
       arrive_output <= '0;
       ready_taken <= 1'b0;
     end else begin
       arrive_valid <= accept_pool;
+      drop_valid <= drop_failed;
       arrive_output <= pin_type[2:0];
       ready_taken <= take_ready;
     end
