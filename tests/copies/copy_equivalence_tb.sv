@@ -34,7 +34,7 @@ module copy_equivalence_tb;
   // Every output of a unit, released first and current second
   localparam int ENGINE_WIDTH = 3 + TYPE_WIDTH + 1 + QUEUE_WIDTH + 1 + ADDRESS_WIDTH + QUEUE_WIDTH
                                 + 2 * (1 + ADDRESS_WIDTH) + 3 + 1 + 4 + 1;
-  localparam int INGRESS_WIDTH = 1 + 3 + 1 + QUEUE_WIDTH + 2 + 1 + 2 + QUEUE_WIDTH + ADDRESS_WIDTH + TYPE_WIDTH
+  localparam int INGRESS_WIDTH = 1 + 1 + 3 + 1 + QUEUE_WIDTH + 2 + 1 + 2 + QUEUE_WIDTH + ADDRESS_WIDTH + TYPE_WIDTH
                                  + 2 * (1 + ADDRESS_WIDTH + DATA_WIDTH) + 4 + TYPE_WIDTH + DATA_WIDTH;
   logic [ENGINE_WIDTH-1:0]           engine_ports [2][2];
   logic [INGRESS_WIDTH-1:0]          ingress_ports [2][2];
@@ -77,6 +77,7 @@ module copy_equivalence_tb;
   for (genvar pair = 0; pair < 2; pair++) begin : ingress
     for (genvar unit = 0; unit < 2; unit++) begin : side
       logic                         arrive_valid;
+      logic                         drop_valid;
       logic [2:0]                   arrive_output;
       logic                         leave_valid;
       logic [QUEUE_WIDTH-1:0]       leave_queue;
@@ -101,7 +102,7 @@ module copy_equivalence_tb;
       logic [TYPE_WIDTH-1:0]        request_type;
       logic [DATA_WIDTH-1:0]        request_data;
 
-      assign ingress_ports[pair][unit] = {arrive_valid, arrive_output, leave_valid, leave_queue, leave_double,
+      assign ingress_ports[pair][unit] = {arrive_valid, drop_valid, arrive_output, leave_valid, leave_queue, leave_double,
         protocol_error, ready_taken, enqueue_valid, enqueue_discard, enqueue_queue, enqueue_address, enqueue_type,
         west_write_valid, west_write_address, west_write_data, east_write_valid, east_write_address,
         east_write_data, request_valid, request_sop, request_last, request_abort, request_type, request_data};
@@ -109,7 +110,7 @@ module copy_equivalence_tb;
 
     xpb_ingress_reference #(.INPUT(INGRESS_INPUTS[pair])) released (
       .clk, .reset, .scan_en(1'b0), .phase, .link_valid, .link_sop, .link_type, .link_data, .credit_available,
-      .arrive_valid(side[0].arrive_valid), .arrive_output(side[0].arrive_output),
+      .arrive_valid(side[0].arrive_valid), .drop_valid(side[0].drop_valid), .arrive_output(side[0].arrive_output),
       .leave_valid(side[0].leave_valid), .leave_queue(side[0].leave_queue), .leave_double(side[0].leave_double),
       .protocol_error(side[0].protocol_error), .queue_failed, .ready_address,
       .ready_taken(side[0].ready_taken), .enqueue_valid(side[0].enqueue_valid),
@@ -125,7 +126,7 @@ module copy_equivalence_tb;
 
     xpb_ingress #(.INPUT(INGRESS_INPUTS[pair])) current (
       .clk, .reset, .scan_en(1'b0), .phase, .link_valid, .link_sop, .link_type, .link_data, .credit_available,
-      .arrive_valid(side[1].arrive_valid), .arrive_output(side[1].arrive_output),
+      .arrive_valid(side[1].arrive_valid), .drop_valid(side[1].drop_valid), .arrive_output(side[1].arrive_output),
       .leave_valid(side[1].leave_valid), .leave_queue(side[1].leave_queue), .leave_double(side[1].leave_double),
       .protocol_error(side[1].protocol_error), .queue_failed, .ready_address,
       .ready_taken(side[1].ready_taken), .enqueue_valid(side[1].enqueue_valid),
@@ -146,15 +147,24 @@ module copy_equivalence_tb;
   int enqueues = 0;
   int reuses = 0;
   int beats_left = 0;
+  int drops [2] = '{0, 0};
+  logic [NUM_QUEUES-1:0] failed_set;
 
   // Compare the units after every edge, reset cycles included
   // A cell runs its 16 beats unless a gap or an early start cuts it, which happens to about one
   // cell in three, so that the ingress reuses held addresses. A reset falls about once in 5,000
   // cycles.
+  // A queue of the two inputs fails about once in 2,000 cycles and stays failed until the next
+  // reset, as in the tile, so that first beats meet failed queues and the ingress drops them.
   initial begin
     $display("copy_equivalence: %0d cycles against the released read engine and ingress", CYCLES);
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       reset = cycle < 3 || $urandom % 5000 == 0;
+      if (reset) begin
+        failed_set = '0;
+      end else if ($urandom % 2000 == 0) begin
+        failed_set[{2'(INGRESS_INPUTS[$urandom % 2]), 3'($urandom)}] = 1'b1;
+      end
       phase = PHASE_WIDTH'(cycle);
       deq_valid = $urandom % 2 != 0;
       deq_queue = 2'($urandom);
@@ -180,7 +190,7 @@ module copy_equivalence_tb;
       link_type = TYPE_WIDTH'($urandom);
       link_data = {$urandom, $urandom};
       credit_available = $urandom % 8 == 0 ? {$urandom} : '1;
-      queue_failed = $urandom % 50 == 0 ? NUM_QUEUES'(1) << ($urandom % NUM_QUEUES) : '0;
+      queue_failed = failed_set | ($urandom % 50 == 0 ? NUM_QUEUES'(1) << ($urandom % NUM_QUEUES) : '0);
       ready_address = ADDRESS_WIDTH'($urandom);
       response_done = $urandom % 20 == 0;
       #1 clk = 1'b1;
@@ -189,6 +199,8 @@ module copy_equivalence_tb;
       accepts += int'(ingress[0].released.accept_pool);
       enqueues += int'(ingress[0].released.enqueue_valid);
       reuses += int'(ingress[0].released.reuse_slot || ingress[0].released.reuse_pending);
+      drops[0] += int'(ingress[0].released.drop_valid);
+      drops[1] += int'(ingress[1].released.drop_valid);
       for (int pair = 0; pair < 2; pair++) begin
         if (engine_ports[pair][0] !== engine_ports[pair][1]) begin
           mismatches++;
@@ -209,8 +221,12 @@ module copy_equivalence_tb;
     end
     $display("copy_equivalence: engine 0 dequeued %0d times, ingress 0 accepted %0d cells, enqueued %0d and reused %0d addresses",
              dequeues, accepts, enqueues, reuses);
+    $display("copy_equivalence: ingress %0d dropped %0d cells for failed queues, ingress %0d dropped %0d",
+             INGRESS_INPUTS[0], drops[0], INGRESS_INPUTS[1], drops[1]);
     if (dequeues == 0 || accepts == 0 || enqueues == 0 || reuses == 0) begin
       $display("COPY_EQUIVALENCE FAIL the stimulus reached no dequeue, acceptance, enqueue or reuse");
+    end else if (drops[0] == 0 || drops[1] == 0) begin
+      $display("COPY_EQUIVALENCE FAIL the stimulus reached no drop for a failed queue");
     end else if (mismatches != 0) begin
       $display("COPY_EQUIVALENCE FAIL %0d mismatches", mismatches);
     end else begin
