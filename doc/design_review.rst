@@ -69,7 +69,8 @@ recorded in the runs folder.
        the promises exceed the pool.
      - High
      - Added credits leave only while unpromised space remains. A write that
-       takes the sum of reserves above 252 is refused.
+       takes the sum of reserves above 252 is refused, and so is a raise that
+       the unpromised space does not cover.
      - Credit Murphi model, ``test=reserve``
      - Model: no error (V04). Bench: passed (V08)
    * - R6
@@ -202,10 +203,17 @@ recorded in the runs folder.
        and each arrival frees one, so the queue grows to most of the shared
        space and the other 31 queues share what is left until reset.
      - High
-     - Already handled by the design. A cell for a failed queue is dropped
-       and its credit held until reset, so the queue takes no address.
-     - ``test=ecc`` (traffic to the failed queue)
-     - Already handled. ``test=ecc`` passed (V06)
+     - Fixed. A cell for a failed queue takes no address and uses the credit
+       that its sender holds, so C(q) and A(q) fall by one and the freed
+       credit is held until reset. Once those credits are used, a further
+       cell is a protocol error. The failed queue then takes only its kept
+       cells, or its reserve if that is more, of the shared space, and a
+       reserve raise is refused unless the shared space covers it, so those
+       cells cannot hold the other queues' credits.
+     - ``test=failed_credit`` (cells for a failed queue use their credits),
+       ``test=failed_space`` (the space they free reaches the other queues),
+       ``test=raise_failed`` (a raise while a failed queue keeps cells)
+     - Fixed in the RTL. The three tests have not run yet
    * - R19
      - A read engine's dequeue request crosses the strip in the cycle of the
        pointer manager's queue update. ``dequeue_input`` stands with the

@@ -9,9 +9,8 @@ registers. It is complete enough to build a testbench and a reference model
 from, and it fixes every latency that a testbench can observe.
 
 The tile is built with ``NUM_BANKS`` = 16, so a cell is 16 beats of 64 bits.
-The RTL is frozen at commit e7d9523, and the outline at 506.25 x 101.25 um.
-A later change to the behaviour specified here needs a reason from a report, a
-review or a failing test.
+The outline is fixed at 506.25 x 101.25 um. A change to the behaviour
+specified here needs a reason from a report, a review or a failing test.
 
 Conventions
 -----------
@@ -34,17 +33,18 @@ Ports
 
 Input links (north edge, ``i`` = 0 to 3):
 
-=================== ===== ========= ==================================================
+=================== ===== ========= ===============================================================
 Port                Width Direction Meaning
-=================== ===== ========= ==================================================
+=================== ===== ========= ===============================================================
 ``in{i}_valid``     1     in        A beat is present
 ``in{i}_sop``       1     in        The beat is the first of a cell
 ``in{i}_type``      19    in        Cell type, read on the first beat only
 ``in{i}_data``      64    in        Beat data
 ``credit{i}_valid`` 1     out       One credit is returned for queue (i, ``credit{i}_queue``)
-``credit{i}_queue`` 3     out       Output number of the returned credit
+``credit{i}_queue`` 3     out       Output number of the returned credit, zero while no credit is
+                                    returned
 ``credit{i}_reset`` 1     out       High while the tile is in reset
-=================== ===== ========= ==================================================
+=================== ===== ========= ===============================================================
 
 Output links (south edge, ``j`` = 0 to 7):
 
@@ -132,17 +132,27 @@ counter:
 - A configuration cell on input 0 while an earlier configuration cell has not
   had its response sent. The new cell is dropped.
 
-A cell that arrives for a failed queue (see `Link errors`_) is dropped without
-a protocol error, and its credit is held until reset. A failed queue therefore
-takes no further address, and its sender runs out of credits for it once it
-has used those it held.
+A pool cell for a failed queue (see `Link errors`_) uses its credit like any
+other cell and is dropped without a protocol error. It takes no address, so
+C(q) and A(q) fall by one and Q(q) does not change, and its freed credit is
+held until reset. Once the sender has used the credits that it held for the
+failed queue, a further cell for it has no credit outstanding and is a
+protocol error like any other.
 
 An aborted pool cell is never enqueued. Its credit has already been freed, so
-admission handles it as for a good cell. It stops counting in Q(q) at the edge
-W + 16 at which it would have joined its queue, or at most 4 cycles later.
-Its address is then either returned to the free pool or kept by the input for
-its next cell, so no other cell can be written to it while its write slots
-run.
+admission handles it as for a good cell. Its address is either returned to the
+free pool at the edge W + 16 at which the cell would have joined its queue, or
+kept by the input for its next cell, so no other cell can be written to it
+while its write slots run.
+
+Aborted cells stop counting in Q(q) at the edges W + 17 to W + 20 of the write
+slot that they belong to, one cell or two cells of one queue at each edge. The
+first of these edges goes to the cell that owns the slot, if it is aborted. A
+cell that a start of cell cuts before its writes begin belongs to the slot of
+the cell that takes its address. Up to eight such cells of one queue (six when
+the slot's own cell is also aborted) therefore stop counting by W + 20, and the
+others stop counting in the input's next rotations, on the same terms at
+W + 33 to W + 36 and so on.
 
 The first beat of a cell sampled at edge a is written to bank 0 at the first
 edge W >= a + 3 whose phase is the input's bank 0 phase, and beat k goes to
@@ -167,8 +177,10 @@ for cells. The unpromised shared space is
     S = 252 - sum over q of max(A(q), r(q)).
 
 When the first beat of a pool cell is accepted, its credit is freed: C(q) falls
-by one, Q(q) rises by one and H(q) rises by one. A held credit of q can leave
-in a cycle when one of these holds:
+by one, Q(q) rises by one and H(q) rises by one. A cell for a failed queue also
+frees its credit, but takes no address, so C(q) and A(q) fall by one (see
+`Input link`_). A held credit of q can leave in a cycle when one of these
+holds:
 
 - within the reserve: A(q) + 1 <= r(q) and S >= 0,
 - under the threshold: A(q) + 1 > r(q), S >= 1 and
@@ -178,12 +190,42 @@ Alpha is a power of two from 1/8 to 8, set by the ``ALPHA`` register. When a
 credit leaves, C(q) and A(q) rise by one and H(q) falls by one. These rules
 keep the sum of A(q) at or below 252, so the pool never overflows.
 
+Admission changes the counts at the edges in this table. A credit that leaves
+at edge n is chosen on the counts after edge n - 1, so a change lets a credit
+leave from the next edge on.
+
+================================================== ==================================
+Event                                              Counts change at edge
+================================================== ==================================
+First beat of a pool cell sampled at edge a        a + 2
+First beat of a cell for a failed queue at edge a  a + 2, and a + 3 for S
+Credit leaves (``credit{i}_valid`` after edge e)   e
+Address returns to the free pool at edge S + 17    S + 18, S being the read edge
+Aborted pool cell                                  W + 17 to W + 20 (see `Input link`_)
+================================================== ==================================
+
+A freed credit can therefore leave from edge a + 3, and a credit that a
+returned address lets leave, from edge S + 19. The test for a credit under the
+threshold at edge n is made a cycle ahead, on the counts after edge n - 2 and
+the returns, aborts and credits of edge n - 1. For that test the unit of S that
+a dropped cell frees is added at edge a + 4, and the exact change of a
+``RESERVE`` write at edge s + 6 (see below), one edge later than for credits
+within the reserve. A credit under the threshold that leaves at the edge at
+which returned addresses or aborted cells of its own queue take A(q) to r(q) or
+below takes one unit of S more than the rules give, until the next edge.
+
 At most one credit leaves on each ``credit{i}`` port in a cycle. Within-reserve
 credits can leave on all four ports in the same cycle, while at most one
 credit in a cycle leaves under the threshold, from input (n mod 4) at edge n.
 A freed credit that is eligible and is the only held credit of its input
 leaves within 8 cycles of the edge at which the first beat of its cell was
-sampled, so the sender sees it at the latest at that edge plus 9. The order in which one input's eligible credits leave is free.
+sampled, so the sender sees it at the latest at that edge plus 9. A credit
+under the threshold can leave one slot (4 cycles) after this bound when the
+change of S that makes it eligible reaches its test late, as described above
+for returns, dropped cells and a credit whose own queue's address returns, or
+when a configuration write holds it (see below). While the ``RESERVE`` writes of
+a configuration cell run, credits of both kinds can wait longer. The order in
+which one input's eligible credits leave is free.
 
 A credit that leaves the tile must come back in a cell soon enough for two
 credits to carry one cell in every rotation. The sender and the links must
@@ -196,24 +238,51 @@ After reset, H(q) = r(q) = 2 and A(q) = 0 for every queue. From edge 0 each
 input returns its 16 reserve credits, one per cycle, so the sender holds two
 credits for every queue within 17 cycles.
 
-A write to a ``RESERVE`` register with a value below 2, or one that would take
-the sum of reserves above 252, is refused and changes nothing. The reserve is
-the number of credits that a queue keeps in circulation, so a queue with no
-reserve would never receive a credit again, and one with a single credit could
-not carry a cell in every rotation. A raised reserve adds the difference to H(q).
-Those credits leave under the rules above, so they leave only while S >= 0. A
-lowered reserve first takes the difference from H(q). What H(q) cannot cover is
-taken from the next credits of q that are freed. The credits that queue q has
-in circulation, C(q) + H(q) minus what is still owed, always equal r(q), so
-after traffic stops, the queues drain and the sender has spent what it still
-owed, the sender holds r(q) credits for every queue that has not failed. Until
-then a sender can hold up to r(q) plus the debt.
+A write to a ``RESERVE`` register with a value below 2 or above 252 is refused
+and changes nothing. A write of 2 to 252 with step edge s (see
+`Configuration`_) is checked by admission at edge s + 3. It is refused if it
+would take the sum of reserves above 252, or if it raises r(q) by d and the
+shared space that admission counts at that edge is less than d (see below).
+An accepted write changes r(q) at edge s + 3 and H(q) at edge s + 4. The
+reserve is the number of credits that a queue keeps in circulation, so a queue
+with no reserve would never receive a credit again, and one with a single
+credit could not carry a cell in every rotation. A raised reserve adds the
+difference to H(q). Those credits leave under the rules above, so they leave
+only while S >= 0. A lowered reserve first takes the difference from H(q). What
+H(q) cannot cover is taken from the next credits of q that are freed. The
+credits that queue q has in circulation, C(q) + H(q) minus what is still owed,
+always equal r(q), so after traffic stops, the queues drain and the sender has
+spent what it still owed, the sender holds r(q) credits for every queue that
+has not failed. Until then a sender can hold up to r(q) plus the debt.
 
-A raise while S is already short holds every within-reserve credit of the
-tile, not only those of the raised queue, until enough cells drain. A failed
-queue never drains, so a raise while a failed queue holds more than its
-reserve can hold credits until reset. Raise reserves only after the failed
-queue has been cleared by a reset.
+Every write of 2 to 252 acts on the credits as follows, whether it is accepted
+or refused and even when it writes the present value:
+
+- No credit leaves under the threshold at edge s + 3 or s + 4. Queue q sends
+  no credit at edge s + 3, nor at s + 4 when the write is accepted.
+- Admission takes the written value off S at edge s + 3 and replaces it with
+  the exact change of max(A(q), r(q)) at edge s + 5. While S is below the
+  written value, the within-reserve credits wait at edges s + 4 and s + 5. A
+  credit under the threshold whose slot is s + 5 or s + 6 is tested on S less
+  the written value, so it can wait for its next slot.
+
+``RESERVE`` writes at consecutive step edges therefore hold the credits under the
+threshold from the first write's s + 3 to the last write's s + 4. A write to
+``ALPHA`` that changes alpha holds the credits under the threshold at edge s + 1,
+and the new alpha governs them from edge s + 2.
+
+The shared space that the check of a raise counts is S after edge s + 2, with
+the delays given above. It includes an address that returned to the free pool
+at edge s + 1 or earlier and a cell for a failed queue whose first beat was
+sampled at edge s - 1 or earlier, and no later ones. A ``RESERVE`` write at step
+edge s - 2 is counted at its exact change of max(A(q), r(q)). One at step edge
+s - 1 is counted at its full raise if it was an accepted raise, and as no
+change otherwise, so a raise accepted one step before is charged its whole d.
+Earlier writes are in S at their exact change. No credit under the threshold
+leaves at the check edge, so a raise never takes S below zero, and a
+within-reserve credit waits only for the two-cycle dip of a written value. A
+refused write sets the error bit of its response beat, and you can repeat a
+refused raise once enough cells above their queues' reserves have drained.
 
 Output link
 -----------
@@ -304,11 +373,14 @@ reads an entry with one bit in error, the entry is corrected and the
 ``ECC_UNCORRECTABLE`` counter rises by one and the queue fails. A failed queue
 keeps its cells and its held credits until reset, its ``nonempty`` bit stays
 low, and every request to it is refused. Its bit in ``FAILED_QUEUES`` is set.
-The other queues are not affected.
+A cell whose first beat was accepted before the queue failed is written, joins
+the queue and is kept until reset with the others, and a later cell for the
+queue is dropped (see `Input link`_). The other queues are not affected.
 
 The ``ECC_INJECT`` register flips bits of the next link entry written to a link
 bank: bit 0 of the code word for a single error, bits 0 and 1 for a double
-error. The register clears itself when the entry is written. An entry that is
+error. With both bits of the register set, the error is double. The register
+clears itself when the entry is written. An entry that is
 forwarded straight into a head link register is not read back, so the error is
 seen only when that entry is later read by a refill, which needs the queue to
 hold at least three cells when the entry is written.
@@ -341,22 +413,29 @@ Bits      Field
 31:0      Read data. After a write, the register's value after the write
 ========= ==============================================================
 
-A beat with bit 63 clear is answered with zero. The commands run one per
-cycle, in beat order, after the whole cell has arrived, so an aborted
-configuration cell runs no command and gets no response. If the last beat of
-the request is sampled at edge L, the response takes the first dequeue phase P
-of output 0 at or after edge L + 20, ahead of any pending request, and goes
-out exactly like a pool cell read from S = P + 2. A pending request of output
-0 then waits for the next rotation. Only one configuration cell can be
-outstanding. The next one is accepted from the edge after the response's last
-beat is sampled.
+The other bits of a response beat are zero, and a beat with bit 63 clear is
+answered with zero. The commands run one per cycle, in beat order, after the
+whole cell has arrived, so an aborted configuration cell runs no command and
+gets no response. If the last beat of the request is sampled at edge L,
+command k runs at step edge s = L + k + 3. A write to ``ALPHA`` or
+``ECC_INJECT`` and a clearing write take effect at s, and the effects of
+``ALPHA`` and ``RESERVE`` writes on the credits are counted from s (see
+`Credits`_). The response takes the first dequeue phase P of output 0 at or
+after edge L + 20, ahead of any pending request, and goes out exactly like a
+pool cell read from S = P + 2. A pending request of output 0 then waits for
+the next rotation. Only one configuration cell can be outstanding. The next one
+is accepted from the edge after the response's last beat is sampled. An aborted
+configuration cell is not outstanding, so the next one is accepted, even at the
+edge that aborts it.
 
 Registers
 ---------
 
 Counters are 16 bits and stop at 65535. Writing any value to a counter or
 high-water register clears it (a high-water register then restarts from the
-present value).
+present value). ``ALPHA`` and ``RESERVE`` refuse a value outside their range,
+and ``ECC_INJECT`` takes bits 1 and 0 of the data. An unknown address reads
+zero.
 
 ======= ===================== ==== ======= =============================================
 Address Register              Bits Reset   Meaning
@@ -375,8 +454,14 @@ Address Register              Bits Reset   Meaning
 ======= ===================== ==== ======= =============================================
 
 Addresses taken counts the four ready addresses, queued cells, cells being
-written and cells being read. Queue length counts enqueued cells that have not
-been dequeued.
+written and cells being read. A cell whose first beat is sampled at edge a is
+counted when its input takes a new ready address in its place, at edge a + 4
+when no other input is waiting for one and by edge a + 16 at the latest. A
+cell that takes over the address of an aborted cell adds nothing. An address
+leaves the count when it returns to the free pool, at edge S + 17 after a read
+from S and at edge W + 16 for an aborted cell. ``POOL_HIGH_WATER`` sees a
+change of the count two edges after it. Queue length counts enqueued cells
+that have not been dequeued.
 
 Reset
 -----

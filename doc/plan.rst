@@ -210,7 +210,8 @@ Credits). The rules keep this invariant at every edge:
 The invariant holds because A(q) only rises when a credit leaves:
 
 - An arriving first beat moves one from C(q) to Q(q), so A(q) is unchanged.
-  Releases and discards only lower Q(q).
+  Releases and discards only lower Q(q), and a cell dropped for a failed queue
+  only lowers C(q).
 - A credit that leaves within the reserve raises A(q) to at most r(q), so the
   promised space, the sum of max(A(q), r(q)), does not change. It may leave
   only while the unpromised space S, which is 252 minus the promised space,
@@ -219,9 +220,9 @@ The invariant holds because A(q) only rises when a credit leaves:
   and it may leave only while S >= 1.
 
 After every departure S >= 0, so the sum of A(q) is at most the promised space,
-which is at most 252. A raised reserve can make S negative for a while. No
-credit then leaves until cells drain, so the invariant still holds. A lowered
-reserve never raises A(q).
+which is at most 252. A raise of r(q) by d is accepted only while the shared
+space as admission counts it, which is never above S, covers d, so S never
+falls below zero through a raise. A lowered reserve never raises A(q).
 
 Taken addresses are 4 + sum of Q(q) <= 256, so the pool cannot overflow. When an
 input uses its ready address, the other three ready addresses and the queued

@@ -66,15 +66,17 @@ Flow
 Design and verification
 -----------------------
 
-- More than eight superseded cells of one input in one write window still
-  count a rotation late in the credit drain (commit 7828eaa). The port test
-  cannot build such a chain, so that case is unchecked.
+- Superseded cells beyond the limit that the interface specification states
+  (section Input link) stop counting a rotation late in the credit drain. The
+  credit timing bench checks the timing only for chains of three and five
+  cells of one queue.
 - Two mutants of the admission unit's staged path survive the locked
   testbench (CI run V22 on commit 5c604c0): queue 22's arrival inverted in the
   one-hot gather that back-to-back writes to one queue read, and input 1's
   copy of the staged held flag inverted in the queue update. The testbench
-  does not build those cases and cannot be changed. ``make
-  admission-equivalence`` compares the unit with release 1.0's over 2 million
+  does not build those cases. ``make
+  admission-equivalence`` compares the unit with release 1.0's, with the
+  admission repair applied to it, over 2 million
   random cycles with back-to-back writes to one queue, and fails on both
   mutants (the first is its planted fault, ``make
   admission-equivalence-selftest``; the second was run once by hand).
@@ -100,5 +102,7 @@ Design and verification
   SystemVerilog. Verilator gives the specified values, and no register is read
   before it is written, so neither the RTL nor ``make xcheck`` was changed.
 - Known limits of the design are listed in the interface specification
-  (section Credits): a reserve raise while a failed queue holds credits above
-  its reserve holds credits until reset.
+  (section Credits): a credit under the threshold can leave one slot after the
+  8-cycle bound near a full pool or around a configuration write, and a raise
+  is refused unless the shared space as admission counts it, a few edges late,
+  covers it.

@@ -70,7 +70,9 @@ interface specification.
 Signal                 Width Dir Meaning
 ====================== ===== === ==================================================
 ``arrive_valid``       4     in  Input i accepted the first beat of a pool cell
-``arrive_output``      4x3   in  Its output number
+``drop_valid``         4     in  Input i dropped the first beat of a pool cell for a failed queue
+                                 that had a credit, which uses the credit
+``arrive_output``      4x3   in  Output number of the arrival or the drop
 ``leave_valid``        2     in  A cell gave up its address (release, discard)
 ``leave_queue``        2x5   in  Its queue number
 ``leave_double``       1     in  The discard on ``leave_valid[1]`` is two leaves
@@ -93,13 +95,25 @@ Signal                 Width Dir Meaning
 from the ingress discards, through the top. ``leave_double`` goes with
 ``leave_valid[1]`` and takes two cells of the queue off Q(q) at once.
 
-A reserve write is checked against the budget and applied at the third edge
-after its request, and the written difference moves into H(q) at the edge after
-that. The written queue number is decoded into one bit per queue a cycle ahead,
-and the staged counts are kept in one copy for each input's eight queues, so
-that each queue's update reads only its own flags and a copy placed near it.
+A reserve write is checked at the third edge after its request and, if it is
+accepted, applied at that edge, and the written difference moves into H(q) at
+the edge after that. The check refuses a write that takes the sum of reserves
+above the budget, or a raise that the shared space does not cover. It adds to
+the space register a margin formed a cycle early (``check_margin``), which puts
+back the value that each of the two writes before took off the space and
+charges them as the interface specification states (section Credits). No credit
+under the threshold is chosen at the check edge, because ``threshold_fits`` is
+cleared by the request, nor at the edge after it (``threshold_hold``). A
+dropped cell lowers C(q) and A(q) at the edge after ``drop_valid``, and the
+space that it frees joins the space register one edge later (``drop_gain``),
+away from the credit choice.
+
+The written queue number is decoded into one bit per queue a cycle ahead, and
+the staged counts are kept in one copy for each input's eight queues, so that
+each queue's update reads only its own flags and a copy placed near it.
 The queue counts are the same at every edge as with a single staged copy, which
-``make admission-equivalence`` checks against release 1.0.
+``make admission-equivalence`` checks against release 1.0's unit with the same
+drop and raise check added.
 
 Configuration
 -------------
@@ -140,8 +154,12 @@ Signal                 Width Dir Meaning
 ====================== ===== === ==================================================
 
 ``busy`` is high from the first beat of an accepted configuration cell until
-``response_done``. Ingress 0 counts a configuration cell that starts while
-``busy`` is high as a protocol error through ``config_error`` and drops it.
+``response_done``, or until ``request_abort`` when the cell is aborted. A cell
+whose first beat comes with the abort of the one before is accepted at once.
+Ingress 0 keeps the same state from its own starts, aborts and
+``response_done``, counts a configuration cell that starts while it is set as a
+protocol error on its ``protocol_error`` and drops it, so ``busy`` and
+``config_error`` have no load in the top.
 
 The event and status inputs ``protocol_error``, ``refused_dequeue``,
 ``ecc_corrected``, ``ecc_uncorrectable``, ``queue_failed`` and
@@ -177,16 +195,21 @@ Ingress, banks, crossbar and read engines
 buffer, and drives its write slot through one register stage in each half of
 the strip (``write_valid``, ``write_address``, ``write_data`` for banks 0 to 7
 and for banks 8 to 15). It pulses ``arrive_valid`` at the edge after the first
-beat is sampled and issues the enqueue (or the discard) at edge W + 16.
+beat of an accepted pool cell is sampled, and ``drop_valid`` instead for a pool
+cell whose queue has failed while ``credit_available`` is high, which it drops
+without an address. ``arrive_output`` carries the output number with either
+pulse. The cell's enqueue (or discard) takes place at edge W + 16.
 
 An aborted cell that passes its address to the next cell of its input owes
 its leave to that cell's slot. The ingress adds the slot's owed leaves to a
 count for each output at edge W + 14. It sends them on ``leave_valid[1]`` in
 the four cycles before edges W + 16 to W + 19, which belong to that input
-alone, after the discard of the slot's own cell. A pulse carries two leaves of
-one queue when ``leave_double`` is high, so up to eight owed leaves (six when
-the slot's own cell is also aborted) stop counting within 4 cycles of W + 16.
-The inputs' cycles never meet, so the top merges their leaves with an OR.
+alone, after the discard of the slot's own cell. Each pulse carries the owed
+leaves of the lowest output that has any, one leave or, when ``leave_double`` is
+high, two of that queue, and the leaves that the four pulses do not carry wait
+for the input's next rotation. The limit that this sets on aborted cells is
+stated in the interface specification (section Input link). The inputs' cycles
+never meet, so the top merges their leaves with an OR.
 
 ``xpb_bank`` (sixteen) selects the address, write enable and data for its SRAM
 from the four write slots and eight read slots by the phase, and registers the
