@@ -8,8 +8,9 @@
 -- Cycle timing is left out: one credit per port per cycle, the input turn of
 -- credits beyond the reserve, the early threshold test and the reserve write
 -- pipeline of the RTL are checked by its bench instead. Reset is taken as one
--- step in which the senders also clear their counts, and a cell for a failed
--- queue is dropped at the ingress with its credit still counted as sent.
+-- step in which the senders also clear their counts. A cell for a failed queue
+-- uses its credit like any other and is dropped at the ingress without taking
+-- an address.
 
 const
   QUEUE_COUNT: 2;
@@ -48,7 +49,7 @@ var
   -- Senders and their links
   credits: array [Queue] of Count;
   in_flight: array [Queue] of Count;
-  dropped: array [Queue] of Count;
+  silent: array [Queue] of boolean;
 
   -- Order check: cells ahead of the marked cell on its link and in its queue
   place: array [Queue] of Place;
@@ -158,7 +159,7 @@ begin
     failed[q] := false;
     credits[q] := 0;
     in_flight[q] := 0;
-    dropped[q] := 0;
+    silent[q] := false;
     place[q] := UNMARKED;
     undefine ahead[q];
   end;
@@ -194,7 +195,7 @@ ruleset q: Queue do
   -- Cell sent, using a credit
   ruleset marked: boolean do
     rule "cell sent"
-      credits[q] > 0 & (!marked | place[q] = UNMARKED)
+      credits[q] > 0 & !silent[q] & (!marked | place[q] = UNMARKED)
     ==>
     begin
       credits[q] := credits[q] - 1;
@@ -206,17 +207,14 @@ ruleset q: Queue do
     end;
   end;
 
-  -- First beat accepted, credit freed
+  -- First beat accepted or dropped, credit freed
   rule "cell arrives"
     in_flight[q] > 0
   ==>
   begin
-    if failed[q] then
-      take_from_link(q, false);
-      dropped[q] := dropped[q] + 1;
-    else
-      take_from_link(q, true);
-      free_credit(q);
+    take_from_link(q, !failed[q]);
+    free_credit(q);
+    if !failed[q] then
       queued[q] := queued[q] + 1;
     end;
   end;
@@ -263,13 +261,16 @@ ruleset q: Queue do
   end;
 
   -- Reserve raised, lowered or refused
+  -- A raise is refused unless the shared space covers it, so that no raise
+  -- can hold a credit within the reserve.
   ruleset value: Reserve do
     rule "reserve write"
       !frozen & value != reserve[q]
     ==>
     var taken: Reserve;
     begin
-      if reserve_sum() - reserve[q] + value <= BUDGET then
+      if reserve_sum() - reserve[q] + value <= BUDGET
+         & (value < reserve[q] | value - reserve[q] <= shared_space()) then
         if value > reserve[q] then
           held[q] := held[q] + value - reserve[q];
         else
@@ -305,11 +306,17 @@ begin
   clear_tile();
 end;
 
-rule "traffic stops"
-  !frozen
-==>
-begin
-  frozen := true;
+-- Bit q of quiet stops the sender of queue q for good, with the credits it holds
+ruleset quiet: 0..(1 << QUEUE_COUNT) - 1 do
+  rule "traffic stops"
+    !frozen
+  ==>
+  begin
+    frozen := true;
+    for q: Queue do
+      silent[q] := quiet / (1 << q) % 2 = 1;
+    end;
+  end;
 end;
 
 invariant "pool never overcommitted"
@@ -317,7 +324,7 @@ invariant "pool never overcommitted"
 
 invariant "tile view of sent credits"
   forall q: Queue do
-    sent[q] = credits[q] + in_flight[q] + dropped[q]
+    sent[q] = credits[q] + in_flight[q]
   end;
 
 invariant "no lost credits"
@@ -335,26 +342,14 @@ invariant "marked cell keeps its place"
     & (place[q] = IN_QUEUE -> ahead[q] < queued[q])
   end;
 
--- Cells and credits kept by failed queues, with the other reserves, fill the
--- pool, so within-reserve credits stay held until reset
-function failed_queues_block(): boolean;
-var total: Promise;
-begin
-  total := 0;
-  for q: Queue do
-    if failed[q] & promised(q) > reserve[q] then
-      total := total + promised(q);
-    else
-      total := total + reserve[q];
-    end;
-  end;
-  return total > BUDGET;
-end;
+invariant "shared space never negative"
+  shared_space() >= 0;
 
-liveness "every queue gets its reserve back"
+-- A sender that stops may keep its credits for good, so its queue is left out
+liveness "every queue in use gets its reserve back"
   frozen
-  & (failed_queues_block() | forall q: Queue do
-      failed[q]
+  & forall q: Queue do
+      failed[q] | silent[q]
       | (credits[q] = reserve[q] & held[q] = 0 & debt[q] = 0
          & occupancy(q) = 0 & in_flight[q] = 0)
-    end);
+    end;
