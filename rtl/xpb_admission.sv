@@ -142,6 +142,7 @@ module xpb_admission
   logic [LENGTH_WIDTH:0]                         write_sum;
   logic [COUNT_WIDTH-1:0]                        write_old_next;
   logic [COUNT_WIDTH-1:0]                        check_dip_next;
+  logic [COUNT_WIDTH-1:0]                        check_dip_stage;
   logic signed [SPACE_WIDTH-1:0]                 check_margin;
   logic [SPACE_WIDTH:0]                          check_total;
   logic                                          write_covered;
@@ -521,26 +522,28 @@ module xpb_admission
   // Check a reserve write against the budget and the shared space
   // A raise by d can take max(A, r) up by at most d, so it is taken only while
   // the space covers d. The space register still lacks the value of each of
-  // the two writes before, which it takes off at once, and the exact change
-  // of neither. The margin, formed a cycle early, puts back the settling
-  // write's exact change and the staged write's value less its raise, and
-  // takes off this write's raise: space + margin = S' - d, where S' is never
-  // above S. No credit takes space at this edge, so S stays at zero or above
-  // and no raise holds a credit within the reserve.
+  // the two writes before, which it takes off at once until their exact change
+  // settles. The margin, formed a cycle early from registers alone, puts back
+  // each of those values less its raise, so that both writes are charged their
+  // full raise, and takes off this write's raise: space + margin = S' - d,
+  // where S' is never above S. No credit takes space at this edge, so S stays
+  // at zero or above and no raise holds a credit within the reserve.
   assign write_sum = (LENGTH_WIDTH+1)'(reserve_sum) - (LENGTH_WIDTH+1)'(write_old) + (LENGTH_WIDTH+1)'(write_value);
   assign check_total = {space[SPACE_WIDTH-1], space} + {check_margin[SPACE_WIDTH-1], check_margin};
   assign write_covered = write_value <= write_old || !check_total[SPACE_WIDTH];
   assign write_fits = write_sum <= (LENGTH_WIDTH+1)'(CELL_BUDGET) && write_covered;
 
-  // The staged write's value less its raise: its old value for an accepted raise, else its value
+  // Put back a write's value less its raise: its old value for an accepted raise, else its value
   assign check_dip_next = !write_valid ? '0 : write_fits && write_value > write_old ? write_old : write_value;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      check_dip_stage <= '0;
       check_margin <= '0;
     end else begin
-      check_margin <= SPACE_WIDTH'(stage_dip) - SPACE_WIDTH'(stage_max_new) + SPACE_WIDTH'(stage_max_old)
-                    + SPACE_WIDTH'(check_dip_next) + SPACE_WIDTH'(write_old_next) - SPACE_WIDTH'(request_value);
+      check_dip_stage <= check_dip_next;
+      check_margin <= SPACE_WIDTH'(check_dip_next) + SPACE_WIDTH'(check_dip_stage)
+                    + SPACE_WIDTH'(write_old_next) - SPACE_WIDTH'(request_value);
     end
   end
 
