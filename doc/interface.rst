@@ -275,10 +275,10 @@ The shared space that the check of a raise counts is S after edge s + 2, with
 the delays given above. It includes an address that returned to the free pool
 at edge s + 1 or earlier and a cell for a failed queue whose first beat was
 sampled at edge s - 1 or earlier, and no later ones. A ``RESERVE`` write at step
-edge s - 2 is counted at its exact change of max(A(q), r(q)). One at step edge
-s - 1 is counted at its full raise if it was an accepted raise, and as no
-change otherwise, so a raise accepted one step before is charged its whole d.
-Earlier writes are in S at their exact change. No credit under the threshold
+edge s - 1 or s - 2 is counted at its full raise if it was an accepted raise,
+and as no change otherwise, so a raise accepted one or two steps before is
+charged its whole d even where max(A(q), r(q)) rose by less. Earlier writes are
+in S at their exact change. No credit under the threshold
 leaves at the check edge, so a raise never takes S below zero, and a
 within-reserve credit waits only for the two-cycle dip of a written value. A
 refused write sets the error bit of its response beat, and you can repeat a
