@@ -143,7 +143,7 @@ module xpb_admission
   logic [COUNT_WIDTH-1:0]                        write_old_next;
   logic [COUNT_WIDTH-1:0]                        check_dip_next;
   logic [COUNT_WIDTH-1:0]                        check_dip_stage;
-  logic signed [SPACE_WIDTH-1:0]                 check_margin;
+  logic signed [SPACE_WIDTH-1:0]                 check_partial;
   logic [SPACE_WIDTH:0]                          check_total;
   logic                                          write_covered;
   logic                                          write_fits;
@@ -172,7 +172,7 @@ module xpb_admission
   logic [COUNT_WIDTH:0]                          stage_left [NUM_INPUTS][2];
   logic [COUNT_WIDTH-1:0]                        stage_held_out [NUM_INPUTS][2];
   logic [COUNT_WIDTH-1:0]                        stage_debt_out [NUM_INPUTS][2];
-  logic [COUNT_WIDTH-1:0]                        settle_dip;
+  logic [COUNT_WIDTH:0]                          settle_dip;
   logic [COUNT_WIDTH:0]                          settle_max_old;
   logic [COUNT_WIDTH:0]                          settle_max_new;
   logic signed [SPACE_WIDTH-1:0]                 settle_change;
@@ -258,7 +258,7 @@ module xpb_admission
     end else begin
       threshold_alpha <= alpha_code;
       for (int n = 0; n < 5; n++) begin
-        threshold_fits[n] <= request_valid ? '0 : fits[n];
+        threshold_fits[n] <= fits[n];
       end
     end
   end
@@ -266,7 +266,7 @@ module xpb_admission
   // Hold credits beyond the reserve at the edge of a reserve write, so that
   // none takes the space that the write's check has counted, and for a cycle
   // after it or after an alpha change, which the early test has not seen
-  assign threshold_hold = stage_request || threshold_alpha != alpha_code;
+  assign threshold_hold = write_valid || stage_request || threshold_alpha != alpha_code;
 
   always_comb begin
     for (int j = 0; j < NUM_OUTPUTS; j++) begin
@@ -420,7 +420,8 @@ module xpb_admission
   // A cell dropped for a failed queue uses its credit and takes no address, so
   // A(q) falls by one, and max(A, r) with it while the queue is above its
   // reserve after this edge's leaves. That gain joins the space at the next
-  // edge, off the credit choice, so the space is never overstated.
+  // edge with the settling write's value, off the credit choice, so the space
+  // is never overstated.
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       drop_frees[q] = drop_ok[q] && !excess_left[q][EXCESS_WIDTH-1] && excess_left[q] != '0;
@@ -430,21 +431,14 @@ module xpb_admission
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      drop_gain <= '0;
-    end else begin
-      drop_gain <= 3'(drop_frees_input[0]) + 3'(drop_frees_input[1])
-                 + 3'(drop_frees_input[2]) + 3'(drop_frees_input[3]);
-    end
-  end
+  assign drop_gain = 3'(drop_frees_input[0]) + 3'(drop_frees_input[1])
+                   + 3'(drop_frees_input[2]) + 3'(drop_frees_input[3]);
 
   // Update the shared space
   // A reserve write lowers the space by its value at once, and the exact
   // change replaces that two edges later, so the space is never overstated.
   assign settle_change = SPACE_WIDTH'(settle_dip) - SPACE_WIDTH'(settle_max_new) + SPACE_WIDTH'(settle_max_old);
-  assign space_base = space + settle_change + SPACE_WIDTH'(space_owed) + SPACE_WIDTH'(drop_gain)
-                    - (write_valid ? SPACE_WIDTH'(write_value) : SPACE_WIDTH'(0));
+  assign space_base = space + settle_change + SPACE_WIDTH'(space_owed) - (write_valid ? SPACE_WIDTH'(write_value) : SPACE_WIDTH'(0));
 
   // Form every possible next space early and pick one with the late credit
   always_comb begin
@@ -523,13 +517,16 @@ module xpb_admission
   // A raise by d can take max(A, r) up by at most d, so it is taken only while
   // the space covers d. The space register still lacks the value of each of
   // the two writes before, which it takes off at once until their exact change
-  // settles. The margin, formed a cycle early from registers alone, puts back
-  // each of those values less its raise, so that both writes are charged their
-  // full raise, and takes off this write's raise: space + margin = S' - d,
-  // where S' is never above S. No credit takes space at this edge, so S stays
-  // at zero or above and no raise holds a credit within the reserve.
+  // settles. The check puts back each of those values less its raise, so that
+  // both writes are charged their full raise, and takes off this write's
+  // raise: space + partial + staged dip = S' - d, where S' is never above S.
+  // The part without the staged write is summed a cycle early, since the
+  // staged write's outcome comes late in its own cycle. No credit takes space
+  // at this edge, so S stays at zero or above and no raise holds a credit
+  // within the reserve.
   assign write_sum = (LENGTH_WIDTH+1)'(reserve_sum) - (LENGTH_WIDTH+1)'(write_old) + (LENGTH_WIDTH+1)'(write_value);
-  assign check_total = {space[SPACE_WIDTH-1], space} + {check_margin[SPACE_WIDTH-1], check_margin};
+  assign check_total = {space[SPACE_WIDTH-1], space} + {check_partial[SPACE_WIDTH-1], check_partial}
+                     + (SPACE_WIDTH+1)'(check_dip_stage);
   assign write_covered = write_value <= write_old || !check_total[SPACE_WIDTH];
   assign write_fits = write_sum <= (LENGTH_WIDTH+1)'(CELL_BUDGET) && write_covered;
 
@@ -539,11 +536,10 @@ module xpb_admission
   always_ff @(posedge clk) begin
     if (reset) begin
       check_dip_stage <= '0;
-      check_margin <= '0;
+      check_partial <= '0;
     end else begin
       check_dip_stage <= check_dip_next;
-      check_margin <= SPACE_WIDTH'(check_dip_next) + SPACE_WIDTH'(check_dip_stage)
-                    + SPACE_WIDTH'(write_old_next) - SPACE_WIDTH'(request_value);
+      check_partial <= SPACE_WIDTH'(check_dip_stage) + SPACE_WIDTH'(write_old_next) - SPACE_WIDTH'(request_value);
     end
   end
 
@@ -599,7 +595,7 @@ module xpb_admission
       settle_max_old <= '0;
       settle_max_new <= '0;
     end else begin
-      settle_dip <= stage_dip;
+      settle_dip <= (COUNT_WIDTH+1)'(stage_dip) + (COUNT_WIDTH+1)'(drop_gain);
       settle_max_old <= stage_max_old;
       settle_max_new <= stage_max_new;
     end

@@ -42,7 +42,7 @@ check_fault drop_path "a drop no longer lowers A(q)" \
 
 # Keep A(q) right at a drop but never give the freed space back
 check_fault drop_gain "the space gain of a drop left out" \
-  "s/ + SPACE_WIDTH'(drop_gain)//"
+  "s/ + (COUNT_WIDTH+1)'(drop_gain)//"
 
 # Take every raise that fits the budget, as before the space check
 check_fault raise_check "the raise check skipped" \
