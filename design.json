@@ -48,9 +48,9 @@
     "plusargs": [
       "+test=workload",
       "+test=hotspot",
-      "+test=reserve",
+      "+test=reserve,raise_debt,raise_failed",
       "+test=config",
-      "+test=ecc",
+      "+test=ecc,failed_credit,failed_space",
       "+test=protocol",
       "+test=links",
       "+test=queue",

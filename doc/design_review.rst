@@ -71,8 +71,11 @@ recorded in the runs folder.
      - Added credits leave only while unpromised space remains. A write that
        takes the sum of reserves above 252 is refused, and so is a raise that
        the unpromised space does not cover.
-     - Credit Murphi model, ``test=reserve``
-     - Model: no error (V04). Bench: passed (V08)
+     - Credit Murphi model, ``test=reserve``, and ``raise_debt`` in
+       ``test=reserve,raise_debt,raise_failed`` (a raise while a sender
+       holds credits beyond a lowered reserve)
+     - Model: no error (V04, and on the raise check of f736b15). Bench:
+       passed (V08, and on 53195e1)
    * - R6
      - The tile is reset alone in traffic. The ingress keeps its old credit
        counts (zero on a held queue, which is then dead, or more than the
@@ -210,10 +213,13 @@ recorded in the runs folder.
        cells, or its reserve if that is more, of the shared space, and a
        reserve raise is refused unless the shared space covers it, so those
        cells cannot hold the other queues' credits.
-     - ``test=failed_credit`` (cells for a failed queue use their credits),
-       ``test=failed_space`` (the space they free reaches the other queues),
-       ``test=raise_failed`` (a raise while a failed queue keeps cells)
-     - Fixed in the RTL. The three tests have not run yet
+     - Bench tests ``failed_credit`` (cells for a failed queue use their
+       credits) and ``failed_space`` (the space they free reaches the other
+       queues) in the run ``test=ecc,failed_credit,failed_space``, and
+       ``raise_failed`` (a raise while a failed queue keeps cells) in
+       ``test=reserve,raise_debt,raise_failed``; credit Murphi model
+     - Fixed in the RTL (f736b15). Bench: passed on 53195e1 (``make test``),
+       and each test fails on the RTL before the repair. Model: no error
    * - R19
      - A read engine's dequeue request crosses the strip in the cycle of the
        pointer manager's queue update. ``dequeue_input`` stands with the

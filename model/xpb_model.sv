@@ -23,6 +23,11 @@ package xpb_model;
   localparam int REFILL_CYCLES = 6;
   localparam int REQUEST_SOP_DELAY = 5;
   localparam int LINK_ROUND_TRIP = 23;
+  localparam int RESERVE_CHECK_DELAY = 6;
+
+  // Edges for which admission's count of the shared space still lacks a change
+  localparam int DROP_LAG = 3;
+  localparam int ABORT_LAG = 20;
 
   // Reset timing, in rising edges from the first edge that samples rst_n
   localparam int RESET_ENTRY_EDGE = 4;
@@ -133,6 +138,7 @@ package xpb_model;
     logic [63:0] response [CELL_BEATS];
     logic [CELL_BEATS-1:0] volatile_beat;
     logic [CELL_BEATS-1:0] range_beat;
+    logic [CELL_BEATS-1:0] open_beat;
     int low_bound [CELL_BEATS];
     int high_bound [CELL_BEATS];
     bit in_traffic;
@@ -153,6 +159,7 @@ package xpb_model;
       cell_type = '0;
       volatile_beat = '0;
       range_beat = '0;
+      open_beat = '0;
       in_traffic = 0;
       delivered = 0;
       late_reported = 0;
@@ -182,7 +189,30 @@ package xpb_model;
   typedef struct {
     int release_edge;
     int queue;
+    bit aborted;
   } release_event_t;
+
+  typedef enum int {LATE_RETURN, LATE_ABORT, LATE_DROP} late_kind_t;
+
+  // A fall of A(q) that admission's count of the shared space takes late
+  typedef struct {
+    int booked;
+    int queue;
+    late_kind_t kind;
+  } late_event_t;
+
+  typedef enum int {OPEN_NONE, OPEN_WRITE, OPEN_SUM, OPEN_RESERVE} open_kind_t;
+
+  // A reserve command whose response beat depends on an answer of the tile
+  typedef struct {
+    open_kind_t kind;
+    int queue;
+    int value;
+    int base;
+    int delta;
+    int covered;
+    int uncovered;
+  } open_beat_t;
 
   typedef struct {
     int queue;
@@ -222,6 +252,28 @@ package xpb_model;
     credit_deadline_t credit_deadlines [$];
     admission_snapshot_t history [$];
     int unsettled_until;
+    late_event_t late_events [$];
+    int credit_seen_edge [NUM_QUEUES];
+
+    // Reserve commands of the running configuration cell, each run at its check edge
+    xpb_cell command_cell;
+    int command_edge;
+    int command_beat;
+    // The writes one and two steps earlier, which the check counts at their whole raise
+    bit prior_write [2];
+    int prior_queue [2];
+    int prior_old [2];
+    int prior_charge [2];
+
+    // Writes left to the tile, and the commands that depend on them, until their beats are seen
+    open_beat_t open_beats [CELL_BEATS];
+    bit queue_open [NUM_QUEUES];
+    int open_low [NUM_QUEUES];
+    int open_high [NUM_QUEUES];
+    int ceiling [NUM_QUEUES];
+    int window_count;
+    int window_refused;
+    int follow_count;
 
     // Registers and counters
     int alpha_code;
@@ -242,6 +294,9 @@ package xpb_model;
     function new();
       error_limit = 40;
       error_count = 0;
+      window_count = 0;
+      window_refused = 0;
+      follow_count = 0;
       now = -(1 << 30);
       reset();
     endfunction
@@ -263,6 +318,8 @@ package xpb_model;
       releases.delete();
       credit_deadlines.delete();
       history.delete();
+      late_events.delete();
+      close_commands();
       for (int q = 0; q < NUM_QUEUES; q++) begin
         queue_cells[q].delete();
         length[q] = 0;
@@ -275,6 +332,7 @@ package xpb_model;
         cells_held[q] = 0;
         reserve[q] = RESERVE_DEFAULT;
         owed_bound[q] = 0;
+        credit_seen_edge[q] = -1000;
       end
       unsettled_until = -1;
       alpha_code = ALPHA_DEFAULT;
@@ -341,7 +399,8 @@ package xpb_model;
       credits[q]--;
       if (owed_bound[q] > 0 && now > unsettled_until) owed_bound[q]--;
       if (failed[q]) begin
-        $display("  edge %0d: %s dropped on a failed queue", now, packet.name());
+        $display("  edge %0d: %s dropped on a failed queue, its credit used", now, packet.name());
+        book_late(q, LATE_DROP);
         drop_pool_cell(packet);
         return;
       end
@@ -381,6 +440,7 @@ package xpb_model;
       end
       event_entry.release_edge = packet.join_edge;
       event_entry.queue = packet.queue();
+      event_entry.aborted = 1;
       releases.push_back(event_entry);
     endfunction
 
@@ -414,6 +474,7 @@ package xpb_model;
       packet.read_edge = edge_number + READ_LEAD;
       event_entry.release_edge = packet.read_edge + RELEASE_DELAY;
       event_entry.queue = q;
+      event_entry.aborted = 0;
       releases.push_back(event_entry);
 
       // Refill the new head's link entry when it already has a successor
@@ -440,6 +501,7 @@ package xpb_model;
       dropped_in_flight++;
       event_entry.release_edge = packet.join_edge;
       event_entry.queue = -1;
+      event_entry.aborted = 0;
       releases.push_back(event_entry);
     endfunction
 
@@ -474,8 +536,12 @@ package xpb_model;
     function void apply_releases(int edge_number);
       for (int k = 0; k < releases.size(); k++) begin
         if (releases[k].release_edge == edge_number) begin
-          if (releases[k].queue < 0) dropped_in_flight--;
-          else cells_held[releases[k].queue]--;
+          if (releases[k].queue < 0) begin
+            dropped_in_flight--;
+          end else begin
+            cells_held[releases[k].queue]--;
+            book_late(releases[k].queue, releases[k].aborted ? LATE_ABORT : LATE_RETURN);
+          end
           releases.delete(k);
           k--;
         end
@@ -529,10 +595,11 @@ package xpb_model;
       if (failed[q] && now > fail_edge[q] + CREDIT_DEADLINE + REFILL_CYCLES) begin
         fail($sformatf("credit returned for failed queue (%0d,%0d)", q / 8, q % 8));
       end
-      if (credits[q] + 1 > reserve[q] + owed_bound[q]) begin
+      if (credits[q] + 1 > ((ceiling[q] > reserve[q]) ? ceiling[q] : reserve[q]) + owed_bound[q]) begin
         fail($sformatf("credit for (%0d,%0d) takes the sender to %0d credits, reserve %0d, still owed at most %0d",
                        q / 8, q % 8, credits[q] + 1, reserve[q], owed_bound[q]));
       end
+      credit_seen_edge[q] = now;
       if (now > unsettled_until) begin
         foreach (history[k]) begin
           if (credit_rule(history[k].promised[q], history[k].reserve[q], history[k].space, history[k].alpha_code, 0)) begin
@@ -568,6 +635,56 @@ package xpb_model;
       if (promised_sum() > CELL_BUDGET) begin
         fail($sformatf("promised cells %0d exceed %0d", promised_sum(), CELL_BUDGET));
       end
+    endfunction
+
+    // Record a fall of A(q) that admission counts in the shared space late
+    function void book_late(int q, late_kind_t kind);
+      late_event_t entry;
+      entry.booked = now;
+      entry.queue = q;
+      entry.kind = kind;
+      late_events.push_back(entry);
+      while (late_events.size() > 0 && now - late_events[0].booked > ABORT_LAG) void'(late_events.pop_front());
+    endfunction
+
+    // Shared space as a reserve check at this edge counts it, with the slack below it that the tile may have
+    // Admission counts a return an edge late and a dropped cell three edges late, which the model
+    // follows exactly. An aborted cell stops counting up to 20 edges after the model drops it, in a
+    // serial order that the model does not keep, and a credit under the threshold that leaves as its
+    // own queue's cells leave takes one unit for an edge. Only those two widen the slack, so it is
+    // zero unless an aborted cell is that recent or such a credit has just been seen.
+    function int counted_space(output int slack);
+      int unseen [NUM_QUEUES];
+      int unsure [NUM_QUEUES];
+      int counted = CELL_BUDGET;
+      int lowest = CELL_BUDGET;
+      bit owed = 0;
+      foreach (unseen[q]) begin
+        unseen[q] = 0;
+        unsure[q] = 0;
+      end
+      foreach (late_events[k]) begin
+        int age = now - late_events[k].booked;
+        int q = late_events[k].queue;
+        case (late_events[k].kind)
+          LATE_RETURN: if (age == 0) unseen[q]++;
+          LATE_DROP: if (age >= 1 && age <= DROP_LAG) unseen[q]++;
+          LATE_ABORT: begin
+            if (age == 0) unseen[q]++;
+            else if (age <= ABORT_LAG) unsure[q]++;
+          end
+        endcase
+        if (credit_seen_edge[q] == now && (late_events[k].kind == LATE_RETURN ? age == 1 : late_events[k].kind == LATE_ABORT && age >= 1)) begin
+          owed = 1;
+        end
+      end
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        int taken = promised(q) + unseen[q];
+        counted -= (taken > reserve[q]) ? taken : reserve[q];
+        lowest -= (taken + unsure[q] > reserve[q]) ? taken + unsure[q] : reserve[q];
+      end
+      slack = counted - lowest + int'(owed);
+      return counted;
     endfunction
 
     // Register file
@@ -613,14 +730,6 @@ package xpb_model;
           pool_floor = cells_in_pool();
         end
         REG_FAILED_QUEUES, REG_RESERVE_SUM: return 1;
-        [8'h20:8'h3F]: begin
-          int q = address - REG_RESERVE;
-          if (value < RESERVE_MINIMUM) return 1;
-          if (value > CELL_BUDGET || reserve_sum() - reserve[q] + int'(value) > CELL_BUDGET) return 1;
-          if (int'(value) > reserve[q] && int'(value) - reserve[q] > unpromised_space()) return 1;
-          if (int'(value) < reserve[q]) owed_bound[q] += reserve[q] - int'(value);
-          reserve[q] = value;
-        end
         [8'h40:8'h5F]: high_water[address - REG_HIGH_WATER] = length[address - REG_HIGH_WATER];
         default: return 1;
       endcase
@@ -628,7 +737,14 @@ package xpb_model;
     endfunction
 
     // Run the commands of a configuration cell and fill in its response
+    // Reserve commands wait for the edge at which admission checks them (run_reserve_commands).
     function void run_commands(xpb_cell packet);
+      close_commands();
+      command_cell = packet;
+      command_edge = now + RESERVE_CHECK_DELAY;
+      command_beat = 0;
+      shift_prior(0, 0);
+      shift_prior(0, 0);
       for (int k = 0; k < CELL_BEATS; k++) begin
         logic [63:0] command = packet.data[k];
         logic [7:0] address = command[55:48];
@@ -636,7 +752,7 @@ package xpb_model;
         bit refused = 0;
         bit unknown = 0;
         packet.response[k] = '0;
-        if (!command[63]) continue;
+        if (!command[63] || is_reserve_command(address)) continue;
         if (command[62]) begin
           refused = write_register(address, command[31:0]);
           $display("  edge %0d: write %h to register %h%s", now, command[31:0], address, refused ? " refused" : "");
@@ -658,6 +774,215 @@ package xpb_model;
         if (packet.in_traffic && (address inside {[REG_ECC_CORRECTED:REG_FAILED_QUEUES]} || address inside {[8'h40:8'h5F]})) begin
           packet.volatile_beat[k] = 1'b1;
         end
+      end
+    endfunction
+
+    function bit is_reserve_command(logic [7:0] address);
+      return address == REG_RESERVE_SUM || address inside {[8'h20:8'h3F]};
+    endfunction
+
+    // Run the reserve command whose check edge this is
+    function void run_reserve_commands();
+      if (command_cell == null || command_beat >= CELL_BEATS || now < command_edge + command_beat) return;
+      reserve_command(command_cell, command_beat);
+      command_beat++;
+    endfunction
+
+    // Admission checks a write at edge L + 6 + k, on the space after the edge before. That count
+    // still takes each of the writes one and two steps earlier at its whole raise if accepted, and
+    // as no change otherwise. A raise that falls inside the slack, or a write that depends on one,
+    // is left to the tile, and its response beat then settles it (answer_beat).
+    function void reserve_command(xpb_cell packet, int k);
+      logic [63:0] command = packet.data[k];
+      logic [7:0] address = command[55:48];
+      int value = int'(command[31:0]);
+      int q = address[4:0];
+      bit to_admission = command[63] && command[62] && address inside {[8'h20:8'h3F]}
+                   && command[31:0] >= RESERVE_MINIMUM && command[31:0] <= CELL_BUDGET;
+      bit open_before = 0;
+      int sum_low = reserve_sum();
+      int sum_high = reserve_sum();
+      int raise_open = 0;
+      int lower_open = 0;
+      bit refused = 0;
+      bit open = 0;
+      int kept [2];
+      int counted;
+      int slack;
+      string note = "";
+
+      for (int n = 0; n < NUM_QUEUES; n++) begin
+        if (queue_open[n]) begin
+          open_before = 1;
+          sum_low += open_low[n] - reserve[n];
+          sum_high += open_high[n] - reserve[n];
+          raise_open += open_high[n] - reserve[n];
+          lower_open += reserve[n] - open_low[n];
+        end
+      end
+      open_beats[k].kind = OPEN_NONE;
+      if (!command[63] || !is_reserve_command(address)) begin
+        shift_prior(0, 0);
+        return;
+      end
+
+      // Reads, and writes that admission never sees
+      if (!to_admission) begin
+        packet.response[k] = {1'b1, command[62], 1'b0, 5'b0, address, 16'b0, 32'b0};
+        packet.response[k][61] = command[62];
+        if (address == REG_RESERVE_SUM) begin
+          packet.response[k][31:0] = reserve_sum();
+          if (open_before) begin
+            open_beats[k].kind = OPEN_SUM;
+            open_beats[k].base = reserve_sum();
+          end
+        end else begin
+          packet.response[k][31:0] = reserve[q];
+          if (queue_open[q]) begin
+            open_beats[k].kind = OPEN_RESERVE;
+            open_beats[k].queue = q;
+          end
+        end
+        if (command[62]) $display("  edge %0d: write %h to register %h refused", now, command[31:0], address);
+        packet.open_beat[k] = open_beats[k].kind != OPEN_NONE;
+        shift_prior(0, 0);
+        return;
+      end
+
+      // Count the space without the writes one and two steps earlier, and charge their raises
+      for (int n = 0; n < 2; n++) begin
+        kept[n] = reserve[prior_queue[n]];
+        if (prior_write[n]) reserve[prior_queue[n]] = prior_old[n];
+      end
+      counted = counted_space(slack);
+      for (int n = 1; n >= 0; n--) begin
+        if (prior_write[n]) reserve[prior_queue[n]] = kept[n];
+        if (prior_write[n]) counted -= prior_charge[n];
+      end
+      open_beats[k].covered = counted - slack - raise_open;
+      open_beats[k].uncovered = counted + lower_open;
+
+      // Check the sum of reserves and, for a raise, the counted space
+      if (queue_open[q]) begin
+        open = 1;
+        follow_count++;
+        note = " left to the tile after an open write to the queue";
+      end else if (sum_low - reserve[q] + value > CELL_BUDGET) begin
+        refused = 1;
+        note = " refused";
+      end else if (sum_high - reserve[q] + value > CELL_BUDGET) begin
+        open = 1;
+        follow_count++;
+        note = " left to the tile, the sum depends on an open write";
+      end else if (value > reserve[q]) begin
+        int raise = value - reserve[q];
+        if (raise > open_beats[k].uncovered) begin
+          refused = 1;
+          note = " refused";
+        end else if (raise > open_beats[k].covered) begin
+          open = 1;
+          note = " left to the tile";
+          if (open_before) follow_count++;
+          else window_count++;
+        end
+        note = $sformatf("%s, raise %0d on a counted space of %0d", note, raise, counted);
+        if (open) note = $sformatf("%s to %0d", note, open_beats[k].covered);
+      end
+      $display("  edge %0d: write %h to register %h%s", now, command[31:0], address, note);
+
+      shift_prior(1, q);
+      packet.response[k] = {1'b1, 1'b1, 1'b0, 5'b0, address, 16'b0, 32'b0};
+      if (open) begin
+        open_beats[k].kind = OPEN_WRITE;
+        open_beats[k].queue = q;
+        open_beats[k].value = value;
+        open_beats[k].base = reserve_sum();
+        if (!queue_open[q]) begin
+          open_low[q] = reserve[q];
+          open_high[q] = reserve[q];
+        end
+        queue_open[q] = 1;
+        if (value < open_low[q]) open_low[q] = value;
+        if (value > open_high[q]) open_high[q] = value;
+        if (value > ceiling[q]) ceiling[q] = value;
+        packet.open_beat[k] = 1;
+      end else if (refused) begin
+        packet.response[k][61] = 1'b1;
+        packet.response[k][31:0] = reserve[q];
+      end else begin
+        if (value > reserve[q]) prior_charge[0] = value - reserve[q];
+        set_reserve(q, value);
+        packet.response[k][31:0] = value;
+      end
+    endfunction
+
+    // Move the earlier writes on by a step, the newest with its old reserve and no charge yet
+    function void shift_prior(bit written, int q);
+      prior_write[1] = prior_write[0];
+      prior_queue[1] = prior_queue[0];
+      prior_old[1] = prior_old[0];
+      prior_charge[1] = prior_charge[0];
+      prior_write[0] = written;
+      prior_queue[0] = q;
+      prior_old[0] = reserve[q];
+      prior_charge[0] = 0;
+    endfunction
+
+    function void set_reserve(int q, int value);
+      if (value < reserve[q]) owed_bound[q] += reserve[q] - value;
+      reserve[q] = value;
+    endfunction
+
+    // Settle an open response beat from what the tile answered, and return the beat expected
+    // A write may be answered either way inside the slack and the sum, and takes effect from here on.
+    function logic [63:0] answer_beat(xpb_cell packet, int k, logic [63:0] seen);
+      logic [63:0] want = packet.response[k];
+      open_beat_t entry = open_beats[k];
+      int q = entry.queue;
+      if (packet != command_cell) return want;
+      case (entry.kind)
+        OPEN_SUM: begin
+          int sum = entry.base;
+          for (int n = 0; n < k; n++) if (open_beats[n].kind == OPEN_WRITE) sum += open_beats[n].delta;
+          want[31:0] = sum;
+        end
+        OPEN_RESERVE: want[31:0] = reserve[q];
+        OPEN_WRITE: begin
+          int sum = entry.base;
+          bit covered = entry.value - reserve[q] <= entry.covered;
+          bit uncovered = entry.value - reserve[q] > entry.uncovered;
+          bit fits;
+          for (int n = 0; n < k; n++) if (open_beats[n].kind == OPEN_WRITE) sum += open_beats[n].delta;
+          fits = sum - reserve[q] + entry.value <= CELL_BUDGET;
+          open_beats[k].delta = 0;
+          want[61] = 1'b1;
+          want[31:0] = reserve[q];
+          if (fits && !uncovered && (covered || !seen[61])) begin
+            want[61] = 1'b0;
+            want[31:0] = entry.value;
+            if (seen == want) begin
+              open_beats[k].delta = entry.value - reserve[q];
+              set_reserve(q, entry.value);
+            end
+          end
+          if (seen[61]) window_refused++;
+          $display("  edge %0d: write %h to register %h answered %s by the tile", now, entry.value,
+                   REG_RESERVE + 8'(q), seen[61] ? "refused" : "accepted");
+        end
+        default: ;
+      endcase
+      return want;
+    endfunction
+
+    // Forget the open writes once the response has been seen
+    function void close_commands();
+      command_cell = null;
+      shift_prior(0, 0);
+      shift_prior(0, 0);
+      for (int k = 0; k < CELL_BEATS; k++) open_beats[k].kind = OPEN_NONE;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        queue_open[q] = 0;
+        ceiling[q] = 0;
       end
     endfunction
 

@@ -147,6 +147,7 @@ module civet_xpb_tb;
   int seed = 1;
   real period_ns = 1.0;
   int watchdog_cycles = 4000;
+  int test_start_cycle = 0;
 
   xpb_reference model;
   xpb_random rng;
@@ -347,12 +348,9 @@ module civet_xpb_tb;
         end
       end else begin
         int q = queue_number(source, cell_type[2:0]);
-        if (model.failed[q]) begin
+        if (model.credits[q] > 0) begin
           model.accept_pool_cell(packet);
-          frame_kind[source] = FRAME_DROPPED;
-        end else if (model.credits[q] > 0) begin
-          model.accept_pool_cell(packet);
-          frame_kind[source] = FRAME_POOL;
+          frame_kind[source] = model.failed[q] ? FRAME_DROPPED : FRAME_POOL;
         end else begin
           model.protocol_error($sformatf("%s without credit", packet.name()));
           model.drop_pool_cell(packet);
@@ -571,6 +569,7 @@ module civet_xpb_tb;
         packet.delivered = 1;
         cells_delivered++;
         delivering[j] = null;
+        if (packet == model.command_cell) model.close_commands();
       end
     end else if (out_valid[j] === 1'b1) begin
       if (out_sop[j] !== 1'b1) begin
@@ -693,6 +692,7 @@ module civet_xpb_tb;
   function automatic void check_beat(int j, xpb_cell packet, int k);
     logic [63:0] want = packet.is_config ? packet.response[k] : packet.data[k];
     logic [63:0] mask = '1;
+    if (packet.is_config && packet.open_beat[k]) want = model.answer_beat(packet, k, out_data[j]);
     if (out_type[j] !== packet.cell_type) begin
       fail($sformatf("output %0d beat %0d type %h, expected %h", j, k, out_type[j], packet.cell_type));
     end
@@ -780,7 +780,7 @@ module civet_xpb_tb;
     int dequeued [NUM_QUEUES];
     cycle_count++;
     sample = edge_index + 1;
-    if (cycle_count > watchdog_cycles && !finished) begin
+    if (cycle_count - test_start_cycle > watchdog_cycles && !finished) begin
       fail($sformatf("watchdog: run not finished after %0d cycles", watchdog_cycles));
       finish_run();
     end
@@ -804,6 +804,7 @@ module civet_xpb_tb;
     model.close_edge(now - 1);
     model.take_snapshot();
     check_running();
+    model.run_reserve_commands();
     watch_requests();
     drive_senders(1);
     drive_arbiters(1);
@@ -1194,15 +1195,21 @@ module civet_xpb_tb;
     finished = 1;
     $display("summary: test %s, %0d cycles, %0d cells delivered, %0d cut by reset, %0d errors", test_name, cycle_count,
              cells_delivered, cells_cut, model.error_count);
+    $display("summary: %0d raises left to the tile inside the lag window, %0d writes left to it after an open write, %0d refused by it",
+             model.window_count, model.follow_count, model.window_refused);
     if (run_complete && model.error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish(0);
   endfunction
 
   task automatic power_up();
-    reset_hold = 8;
-    reset_request = 1;
     $display("reset: power-up");
+    if (in_reset) begin
+      reset_hold = 8;
+      reset_request = 1;
+    end else begin
+      reset_tile(8);
+    end
     wait_edge(CELL_BEATS + 2);
     $display("reset: released, reserve credits returned by edge %0d", now);
   endtask
@@ -1361,6 +1368,7 @@ module civet_xpb_tb;
     $display("reserve: hot spot holds %0d cells, unpromised space %0d at edge %0d", model.cells_in_pool(), model.unpromised_space(), now);
 
     // Raise reserves during the hot spot, with refused writes
+    // The short shared space covers few of the raises, so the rest are refused.
     clear_commands(commands);
     commands[0] = write_command(REG_RESERVE + 8'(queue_number(0, 0)), 16);
     commands[1] = write_command(REG_ALPHA, 0);
@@ -1375,13 +1383,23 @@ module civet_xpb_tb;
     commands[6] = write_command(REG_ALPHA, 7);
     commands[7] = read_command(REG_POOL_HIGH_WATER);
     configure(commands, 1);
-    if (model.reserve_sum() != CELL_BUDGET) fail($sformatf("reserve sum %0d, expected %0d", model.reserve_sum(), CELL_BUDGET));
+    $display("reserve: reserve sum %0d, unpromised space %0d after the raises", model.reserve_sum(), model.unpromised_space());
+    if (model.reserve_sum() >= CELL_BUDGET || model.unpromised_space() < 0) begin
+      fail($sformatf("reserve sum %0d and unpromised space %0d after raises beyond the space", model.reserve_sum(),
+                     model.unpromised_space()));
+    end
     wait_steps(120);
 
-    // Release the hot spot and use the raised reserve of (0,0)
+    // Release the hot spot, raise (0,0) again once cells have drained, and use its reserve
     $display("reserve: releasing outputs 4 to 7 at edge %0d", now);
     for (int j = 4; j < NUM_OUTPUTS; j++) arbiter_mode[j] = ARBITER_AUTO;
     for (int i = 0; i < NUM_INPUTS; i++) cancel_pending(i);
+    for (int waited = 0; waited < 1000 && model.unpromised_space() < 32; waited++) @(step_done);
+    clear_commands(commands);
+    commands[0] = write_command(REG_RESERVE + 8'(queue_number(0, 0)), 16);
+    commands[1] = read_command(REG_RESERVE_SUM);
+    configure(commands, 1);
+    if (model.reserve[queue_number(0, 0)] != 16) fail("raise of (0,0) refused after the hot spot drained");
     for (int k = 0; k < 16; k++) void'(push_cell(0, pool_cell(0, 0)));
     wait_steps(200);
 
@@ -2486,8 +2504,337 @@ module civet_xpb_tb;
     audit();
   endtask
 
-  // Run the selected test
+  // Send cells at full rate on every queue but the given one, and check that their credits come back
+  // The senders may hold many credits, so a tile that returns none still carries cells for a while,
+  // and only the credits returned in the window show it.
+  task automatic full_rate(int avoid, int rotations, string what);
+    int start = next_edge_with_phase(now + 4, 0);
+    int returned;
+    int cells;
+    int waited = 0;
+    bit settled = 0;
+    set_all_arbiters(ARBITER_AUTO);
+    for (int k = 0; k < rotations; k++) begin
+      for (int i = 0; i < NUM_INPUTS; i++) begin
+        int destination = (i + k) % NUM_OUTPUTS;
+        if (queue_number(i, destination) == avoid) destination = (destination + 1) % NUM_OUTPUTS;
+        void'(push_cell(i, pool_cell(i, destination), (k == 0) ? start : -NEVER));
+      end
+    end
+    offered_beats = 0;
+    accepted_beats = 0;
+    window_start = start + 2 * CELL_BEATS;
+    window_end = start + (rotations - 2) * CELL_BEATS;
+    $display("%s: full rate on the other queues from edge %0d, measured from %0d to %0d", what, start, window_start, window_end);
+    wait_edge(window_start);
+    returned = credit_total;
+    wait_edge(window_end);
+    returned = credit_total - returned;
+    cells = accepted_beats / CELL_BEATS;
+    $display("%s: %0d of %0d offered beats accepted, %0d credits returned for %0d cells", what, accepted_beats,
+             offered_beats, returned, cells);
+    if (offered_beats == 0 || accepted_beats != offered_beats) fail($sformatf("%s: inputs stalled at full rate", what));
+    if (returned < cells - 2 * NUM_INPUTS) fail($sformatf("%s: %0d credits returned for %0d cells", what, returned, cells));
+    window_start = NEVER;
+    window_end = NEVER;
+    wait_quiet(3000, what);
+
+    // Expect every credit of the other queues back
+    while (!settled && waited < 400) begin
+      settled = 1;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (q != avoid && !model.failed[q] && model.credits[q] != model.reserve[q]) settled = 0;
+      end
+      if (!settled) @(step_done);
+      waited++;
+    end
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (q != avoid && !model.failed[q] && model.credits[q] != model.reserve[q]) begin
+        fail($sformatf("%s: sender holds %0d credits for (%0d,%0d), reserve %0d", what, model.credits[q], q / 8, q % 8,
+                       model.reserve[q]));
+      end
+    end
+  endtask
+
+  // Wait until the sender holds a number of credits for a queue
+  task automatic wait_credits(int q, int count, int limit, string what);
+    int waited = 0;
+    while (model.credits[q] != count && waited < limit) begin
+      @(step_done);
+      waited++;
+    end
+    if (model.credits[q] != count) begin
+      fail($sformatf("%s: sender holds %0d credits for (%0d,%0d), %0d expected", what, model.credits[q], q / 8, q % 8, count));
+    end
+  endtask
+
+  // Raise the reserves of the given queues, each by its step, in the given order
+  task automatic raise_reserves(int queues [$], int steps [$]);
+    int values [$];
+    foreach (queues[k]) values.push_back(model.reserve[queues[k]] + steps[k]);
+    write_reserves(queues, values);
+  endtask
+
+  // Check the shared space and the sum of reserves that the rules give
+  function automatic void expect_space(int space, int sum, string what);
+    $display("%s: unpromised space %0d, reserve sum %0d at edge %0d", what, model.unpromised_space(), model.reserve_sum(), now);
+    if (model.unpromised_space() != space || model.reserve_sum() != sum) begin
+      fail($sformatf("%s: unpromised space %0d and reserve sum %0d, %0d and %0d expected", what, model.unpromised_space(),
+                     model.reserve_sum(), space, sum));
+    end
+  endfunction
+
+  // Fail queue (2,2) with two cells kept, after raising the reserves of the given queues, and use its last credit
+  // Its first two cells' freed credits leave under the threshold, so A = 4 over a reserve of 2. The
+  // third cell's join writes the second cell's link entry with a double error, and the refill after
+  // the first cell leaves fails the queue, with its sender holding one credit.
+  task automatic fail_with_drop(int queues [$], int steps [$], int space, int sum, string what);
+    logic [63:0] commands [CELL_BEATS];
+    int failing = queue_number(2, 2);
+    int errors;
+    xpb_cell cells [$];
+    xpb_request answer;
+    xpb_send_item item;
+    arbiter_mode[2] = ARBITER_SCRIPT;
+
+    // Two cells on (2,2) with no request
+    $display("%s: two cells on (2,2) from edge %0d", what, now);
+    for (int k = 0; k < 2; k++) begin
+      cells.push_back(pool_cell(2, 2));
+      void'(push_cell(2, cells[$]));
+    end
+    wait_joined(failing, 2, 200);
+    wait_credits(failing, 2, 100, what);
+    if (model.promised(failing) != 4) fail($sformatf("%s: A(2,2) is %0d, 4 expected", what, model.promised(failing)));
+
+    // Raise the other reserves, as far as the shared space covers
+    $display("%s: raising %0d reserves at edge %0d", what, queues.size(), now);
+    raise_reserves(queues, steps);
+    wait_settled(400, what);
+    expect_space(space, sum, what);
+
+    // Arm a double error on the second cell's link entry, and take the first cell
+    inject_on(failing, 2, cells);
+    wait_steps(20);
+    answer = request_cell(2, 2);
+    wait_delivered(cells[0], 200);
+    expect_verdict(answer, VERDICT_CELL, what);
+    wait_steps(20);
+    if (!model.failed[failing]) fail($sformatf("%s: queue (2,2) did not fail", what));
+    if (model.credits[failing] != 1) fail($sformatf("%s: sender holds %0d credits for (2,2), 1 expected", what, model.credits[failing]));
+
+    // Use the last credit on the failed queue, then send one more cell without a credit
+    errors = model.protocol_errors;
+    $display("%s: last credit of failed (2,2) used at edge %0d", what, now);
+    void'(push_cell(2, pool_cell(2, 2)));
+    while (send_list[2].size() > 0 || sending[2] != null) @(step_done);
+    wait_steps(20);
+    item = push_cell(2, pool_cell(2, 2));
+    item.without_credit = 1;
+    while (send_list[2].size() > 0 || sending[2] != null) @(step_done);
+    wait_steps(20);
+    if (model.protocol_errors != errors + 1) fail($sformatf("%s: cell without credit for failed (2,2) not a protocol error", what));
+    expect_space(space + 2, sum, what);
+    clear_commands(commands);
+    commands[0] = read_command(REG_PROTOCOL_ERRORS);
+    commands[1] = read_command(REG_FAILED_QUEUES);
+    commands[2] = read_command(REG_RESERVE_SUM);
+    commands[3] = read_command(REG_REFUSED_DEQUEUES);
+    configure(commands, 0);
+  endtask
+
+  // Raise the reserves to a sum of 252 before (2,2) fails, and run the other queues after its last credit is used
+  task automatic test_failed_credit();
+    int failing = queue_number(2, 2);
+    int queues [$];
+    int steps [$];
+    watchdog_cycles = 6000 + FILL_CYCLES;
+    power_up();
+
+    // Raise 30 queues by 186, the whole shared space, so that the space refuses the last raise of 2
+    for (int q = 0; q < NUM_QUEUES; q++) if (q != failing) queues.push_back(q);
+    foreach (queues[k]) steps.push_back((k < 24) ? 6 : (k < 30) ? 7 : 2);
+    fail_with_drop(queues, steps, 0, 250, "failed_credit");
+    if (model.reserve[queues[30]] != RESERVE_DEFAULT) fail("failed_credit: a raise beyond the shared space was accepted");
+
+    // Run the healthy queues at full rate, which needs their credits back
+    full_rate(failing, 12, "failed_credit");
+    drain_and_settle();
+    audit();
+  endtask
+
+  // Raise the reserves to no shared space, so only the dropped cell frees the space for a probe credit
+  task automatic test_failed_space();
+    int failing = queue_number(2, 2);
+    int probe_queue = queue_number(3, 0);
+    int queues [$];
+    int steps [$];
+    int returned;
+    int first;
+    xpb_cell probe;
+    watchdog_cycles = 6000 + FILL_CYCLES;
+    power_up();
+
+    // Raise every queue but (2,2) and (3,0) by 186 in all, the last write exactly to zero space
+    for (int q = 0; q < NUM_QUEUES; q++) if (q != failing && q != probe_queue) queues.push_back(q);
+    foreach (queues[k]) steps.push_back((k < 24) ? 6 : 7);
+    fail_with_drop(queues, steps, 0, 250, "failed_space");
+
+    // Send a cell on (3,0) at A = r = 2, whose freed credit needs 8 < 8 S under the threshold
+    returned = credits_seen[probe_queue];
+    probe = pool_cell(3, 0);
+    void'(push_cell(3, probe));
+    while (send_list[3].size() > 0) @(step_done);
+    first = last_send_edge[3];
+    $display("failed_space: probe cell on (3,0) at edge %0d, unpromised space %0d", first, model.unpromised_space());
+    while (credits_seen[probe_queue] == returned && now < first + CREDIT_DEADLINE) @(step_done);
+    if (credits_seen[probe_queue] == returned) begin
+      fail($sformatf("failed_space: credit of the probe cell on (3,0) not returned by edge %0d", first + CREDIT_DEADLINE));
+    end else begin
+      $display("failed_space: probe credit seen at edge %0d", now);
+    end
+
+    // Run the healthy queues at full rate
+    full_rate(failing, 8, "failed_space");
+    drain_and_settle();
+    audit();
+  endtask
+
+  // Raise (2,6) while (1,6)'s sender holds sixty credits over a lowered reserve
+  task automatic test_raise_debt();
+    logic [63:0] commands [CELL_BEATS];
+    int indebted = queue_number(1, 6);
+    int raised = queue_number(2, 6);
+    watchdog_cycles = 6000 + FILL_CYCLES;
+    power_up();
+
+    // Give (1,6) sixty credits, then lower its reserve to 2 while its sender holds them
+    clear_commands(commands);
+    commands[0] = write_command(REG_RESERVE + 8'(indebted), 60);
+    configure(commands, 0);
+    wait_credits(indebted, 60, 200, "raise_debt");
+    commands[0] = write_command(REG_RESERVE + 8'(indebted), 2);
+    commands[1] = read_command(REG_RESERVE_SUM);
+    configure(commands, 0);
+    wait_steps(20);
+    expect_space(130, 64, "raise_debt");
+
+    // Raise (2,6) beyond the space, then to exactly the space that a charged raise before it leaves
+    // A raise of (1,6) to 50 changes max(A, r) by nothing, but the checks one and two steps later
+    // charge its whole 48, so 82 is left for (2,6), and 83 is refused. A lowering is not counted at
+    // those checks, so 49 is refused just after (2,6) goes back to 2.
+    clear_commands(commands);
+    commands[0] = write_command(REG_RESERVE + 8'(raised), 135);
+    commands[1] = read_command(REG_RESERVE_SUM);
+    commands[2] = write_command(REG_RESERVE + 8'(indebted), 50);
+    commands[3] = write_command(REG_RESERVE + 8'(raised), 84);
+    commands[4] = write_command(REG_RESERVE + 8'(raised), 2);
+    commands[5] = write_command(REG_RESERVE + 8'(raised), 51);
+    commands[6] = write_command(REG_RESERVE + 8'(indebted), 2);
+    commands[7] = read_command(REG_RESERVE_SUM);
+    commands[8] = write_command(REG_RESERVE + 8'(indebted), 50);
+    commands[9] = read_command(REG_RESERVE + 8'(raised));
+    commands[10] = write_command(REG_RESERVE + 8'(raised), 85);
+    commands[11] = write_command(REG_RESERVE + 8'(indebted), 2);
+    commands[12] = write_command(REG_RESERVE + 8'(raised), 135);
+    commands[13] = read_command(REG_RESERVE_SUM);
+    configure(commands, 0);
+    if (model.reserve[raised] != RESERVE_DEFAULT) fail("raise_debt: raise of (2,6) beyond the shared space accepted");
+    expect_space(130, 64, "raise_debt");
+
+    // Run every queue but (1,6) at full rate
+    full_rate(indebted, 12, "raise_debt");
+    drain_and_settle();
+    audit();
+  endtask
+
+  // Raise the reserves while failing queue (1,0) holds seven cells
+  task automatic test_raise_failed();
+    int failing = queue_number(1, 0);
+    int queues [$];
+    int steps [$];
+    xpb_cell cells [$];
+    xpb_request answer;
+    watchdog_cycles = 6000 + FILL_CYCLES;
+    power_up();
+    arbiter_mode[0] = ARBITER_SCRIPT;
+
+    // Five cells on (1,0), the second one's link entry with a double error
+    $display("raise_failed: five cells on (1,0) from edge %0d", now);
+    for (int k = 0; k < 2; k++) begin
+      cells.push_back(pool_cell(1, 0));
+      void'(push_cell(1, cells[$]));
+    end
+    wait_joined(failing, 2, 200);
+    inject_on(failing, 2, cells);
+    for (int k = 0; k < 2; k++) begin
+      cells.push_back(pool_cell(1, 0));
+      void'(push_cell(1, cells[$]));
+    end
+    wait_joined(failing, 5, 300);
+    wait_credits(failing, 2, 100, "raise_failed");
+    if (model.promised(failing) != 7) fail($sformatf("raise_failed: A(1,0) is %0d, 7 expected", model.promised(failing)));
+
+    // Raise the other reserves by 185, of which the space covers 183
+    for (int q = 0; q < NUM_QUEUES; q++) if (q != failing) queues.push_back(q);
+    foreach (queues[k]) steps.push_back((k < 27) ? 6 : (k < 30) ? 7 : 2);
+    raise_reserves(queues, steps);
+    wait_settled(400, "raise_failed");
+    expect_space(0, 247, "raise_failed");
+    if (model.reserve[queues[30]] != RESERVE_DEFAULT) fail("raise_failed: a raise beyond the shared space was accepted");
+
+    // Take the first cell, whose refill fails the queue with four cells kept
+    answer = request_cell(0, 1);
+    wait_delivered(cells[0], 200);
+    expect_verdict(answer, VERDICT_CELL, "raise_failed");
+    wait_steps(20);
+    if (!model.failed[failing]) fail("raise_failed: queue (1,0) did not fail");
+    expect_space(1, 247, "raise_failed");
+
+    // Run every other queue at full rate
+    full_rate(failing, 12, "raise_failed");
+    drain_and_settle();
+    audit();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "hotspot": test_hotspot();
+      "reserve": test_reserve();
+      "config": test_config();
+      "ecc": test_ecc();
+      "protocol": test_protocol();
+      "links": test_links();
+      "queue": test_queue();
+      "reset": test_reset();
+      "random": test_random();
+      "failed_credit": test_failed_credit();
+      "failed_space": test_failed_space();
+      "raise_debt": test_raise_debt();
+      "raise_failed": test_raise_failed();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Put the arbiters and senders back as a run starts them
+  function automatic void restore_bench();
+    set_all_arbiters(ARBITER_AUTO);
+    for (int j = 0; j < NUM_OUTPUTS; j++) script[j].delete();
+    for (int i = 0; i < NUM_INPUTS; i++) begin
+      cancel_pending(i);
+      sender_lag[i] = 0;
+    end
+    arbiter_skip_percent = 0;
+    blind_percent = 0;
+    window_start = NEVER;
+    window_end = NEVER;
+    scan_mode = 1'b0;
+  endfunction
+
+  // Run the selected tests
   initial begin
+    string names [$];
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     model = new();
@@ -2514,19 +2861,20 @@ module civet_xpb_tb;
     end
     $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
 
-    case (test_name)
-      "workload": test_workload();
-      "hotspot": test_hotspot();
-      "reserve": test_reserve();
-      "config": test_config();
-      "ecc": test_ecc();
-      "protocol": test_protocol();
-      "links": test_links();
-      "queue": test_queue();
-      "reset": test_reset();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Run each test of a comma-separated list, each from its own reset
+    names.push_back("");
+    foreach (test_name[k]) begin
+      if (test_name[k] == ",") names.push_back("");
+      else names[$] = {names[$], string'(test_name[k])};
+    end
+    foreach (names[n]) begin
+      if (n > 0) begin
+        $display("test %s done at edge %0d with %0d errors, next %s", names[n - 1], now, model.error_count, names[n]);
+        restore_bench();
+      end
+      test_start_cycle = cycle_count;
+      run_test(names[n]);
+    end
     run_complete = 1;
     finish_run();
   end

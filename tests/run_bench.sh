@@ -4,12 +4,13 @@
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${1:-/var/cache/civet_xpb_build/tb}
+# The list matches design.json, whose bench takes twelve runs at most, so some runs carry several tests
 runs=(
   "+test=workload"
   "+test=hotspot"
-  "+test=reserve"
+  "+test=reserve,raise_debt,raise_failed"
   "+test=config"
-  "+test=ecc"
+  "+test=ecc,failed_credit,failed_space"
   "+test=protocol"
   "+test=links"
   "+test=queue"
