@@ -101,6 +101,21 @@ Design and verification
   ``assign`` and an ``always_comb`` (``leave_valid``), which is legal
   SystemVerilog. Verilator gives the specified values, and no register is read
   before it is written, so neither the RTL nor ``make xcheck`` was changed.
+- The equivalence benches compare the admission unit and the ingress with
+  release 1.0's units carrying the same repair, written by hand against them
+  (``tests/admission/xpb_admission_mend.patch``,
+  ``tests/copies/xpb_ingress_mend.patch``), so they show that the later
+  restructuring kept the behaviour, not that the repair is right. That rests
+  on the testbench, its reference model and the credit Murphi model. The
+  admission bench does not tie its arrivals and leaves to queue lengths or
+  credits held, so some compared states cannot occur in the tile.
+- The credit Murphi model has no timing, so it cannot see the slower credits
+  under the threshold that a failed queue's share of the space causes. The
+  pointer manager model took 197 to 217 s of its 300 s limit on this machine
+  while a layout run was going.
+- The drop gain of the admission repair is formed from the excess after the
+  edge's leaves, and in trial R28 that path into ``settle_dip`` is the worst
+  after the clock tree (-97.0 ps at SS).
 - Known limits of the design are listed in the interface specification
   (section Credits): a credit under the threshold can leave one slot after the
   8-cycle bound near a full pool or around a configuration write, and a raise

@@ -17,44 +17,39 @@ cells and fill (green).
 ## Status
 
 **The tile is not signed off.** Release 1.0 (commit 45a2666) is the layout of
-run R23, which is `make signoff` from a clean clone of commit 2992274, and it
-is still the best finished layout on setup. Its release sign-off run ended `SIGNOFF FAIL civet_xpb
-(not signed off): 27 passed; failed: slack, electrical`. Release 1.0 stands,
-and no release 1.1 has been made.
+run R23, which is `make signoff` from a clean clone of commit 2992274. Its
+release sign-off run ended `SIGNOFF FAIL civet_xpb (not signed off): 27
+passed; failed: slack, electrical`.
 
-R24 (clean clone of e3a9c29) finished worse than R23: -73.0 ps of setup at SS,
-441 slew pins, 353.8 ps of clock insertion and 291 clock wires below M5
-(`runs/r24_admission_release.rst`).
+Release 1.0's admission unit has two defects that the present RTL mends. A
+cell dropped for a failed queue kept the credit that its sender had spent, so
+the failed queue held its share of the shared space until reset. A reserve
+raise was accepted while the shared space was short, which stopped every
+within-reserve credit of the tile until cells drained, and until reset where
+the space was held by a failed queue or by credits that a sender never spent.
+In the mended tile a cell for a failed queue uses its credit, and a raise is
+refused unless the shared space covers it (interface specification, sections
+Input link and Credits). The mend is commit f736b15. Commit 817c51f shortens
+the raise check by charging the two writes before a raise their full raise,
+which the interface states, and 53195e1 restructures the check and the space
+update for timing with no change of behaviour (`make admission-equivalence`).
 
-The second closure round changed the flow and the RTL after R24: wire values
-fitted on R24's extraction and stage margins derived from the remaining
-disagreement (E28), register copies that move the read engines' dequeue
-requests and the ingress's arrival queue across the strip on the port path
-(P25), synthesized buffer trees stripped before placement and wire length
-limits by fanout (P26), the clock tree of E27 in the flow (E30), a global
-route that repeats exactly (E29), an ECO in up to three rounds on the
-extraction, and a check of the scan enable tree's slew in shift mode (E32).
-The clock trunk route of its own (E31) is a setting, `ROUTE_TRUNK_FIRST`, off
-by default since commit 8473fd9, because beside the fixed trunk the route of
-the other nets had not ended its first pass after an hour.
+Run R27 is `make signoff` from a clean clone of 817c51f on 10 threads (12 for
+the router), the layout of the mended tile (`runs/r27_mended_tile.rst`). Its
+detailed route ended with no violation, and its ECO and sign-off were still
+running at this commit, so no figure of it is in the table. Its setup is held
+back by the raise check's margin register, which read -194.5 ps after the
+clock tree and -215.6 ps at global route. Commit 53195e1 takes that path apart
+with no change of behaviour, and trial R28 (53195e1 through global route)
+read -97.0 ps after the clock tree and -120.3 ps at global route, where the
+drop gain into `settle_dip` is now the worst path. R26, a clean clone of
+f736b15, was stopped after placement, which read -109.8 ps at SS on the first
+form of that margin register.
 
-Run R25 is `make signoff` from a clean clone of d59acdc, whose routing stage
-was run again at 8473fd9 in the same build folder (`runs/r25_release.rst`).
-On the extraction of its routed database it read -72.1 ps of setup and 1,803
-slew pins at SS (R24: -84.6 ps and 6,479 pins at the same point), 5 ps better
-than its global route estimate, and the two cross-strip groups that R24 named
-start at +26.0 and +108.5 ps. Its ECO met hold and cut the slew count but lost
-setup. Its sign-off run reads -82.6 ps of setup at SS (391 endpoints), on the
-pointer manager's queue `failed` flags to the admission unit's `excess` and
-`below` registers with 88 ps of clock skew against the path, +5.6 ps of hold
-at FF_aged, and slew at 128 pins at SS (R23: 301), 7 at TT and 3 at FF; its
-clocks check passes. It ended `SIGNOFF FAIL civet_xpb (not signed off): 24
-passed; failed: routing; open: slack, electrical`, routing failing on one M2
-spacing at bank 9's SRAM that the ECO's router had left. Its clock insertion is 350.3 ps (0.3 ps
-over), skew 63.7 ps, 45 clock pins above 50 ps at SS and 309 clock wires
-below M5. R25 is better than R23 on slew and worse on setup, so it is not
-release 1.1, and release 1.0 stays.
-The table gives R23's figures, and R24's or R25's where R23 has none.
+The table gives release 1.0's figures, which are of the RTL before the mend,
+and R25's where R23 has none. R25 (`runs/r25_release.rst`), also of the RTL
+before the mend, read -82.6 ps of setup and 128 slew pins at SS at sign-off
+and failed the routing check on one M2 spacing at bank 9's SRAM.
 
 ## Targets and results
 
@@ -62,9 +57,9 @@ The table gives R23's figures, and R24's or R25's where R23 has none.
 |---|---|---|---|
 | Sustained throughput | 100% of offered input beats | 100% | R23 sign-off, 2992274 |
 | First beat after the slot reaches bank 0 | at most 8 cycles | 4 cycles | R23 sign-off, 2992274 |
-| Testbench runs | every run passes | 15 of 15 | R23 sign-off, 2992274; e3a9c29 `--only bench` |
-| Mutants, all modules and control logic | 85% and 70% | 100% (30 of 30) and 95% (19 of 20) | V14, 44ef2c8 |
-| RTL coverage, lines and branches | 90% | 99.6% and 98.0% | R23 sign-off, 2992274 |
+| Testbench runs | every run passes | 15 of 15, with the four tests of the admission repair | `make test`, 53195e1 with 7f4a2ab's bench |
+| Mutants, all modules and control logic | 85% and 70% | 96.7% (29 of 30) and 95% (19 of 20) | `make test`, 53195e1 with 7f4a2ab's bench |
+| RTL coverage, lines and branches | 90% | 99.7% and 98.0% | `make test`, 53195e1 with 7f4a2ab's bench |
 | Size | about 50,000 placed cells, at most 100,000 | 82,812 cells after synthesis | R23 sign-off, 2992274 |
 | Die area | at most 51,258 um2 | 51,257.8 um2 (506.25 x 101.25 um) | R23, 2992274 |
 | Utilization of the finished layout | at most 70% | 59.2% | R23 `vt_share.tcl`, 2992274 |
@@ -106,6 +101,12 @@ The specification is in `doc/interface.rst`, `doc/plan.rst` and
 integration guide in `doc/integration.rst`. `runs/index.rst` lists every run.
 
 ## Open
+
+The mended tile has no finished layout or sign-off run at this commit (R27
+was in its ECO), so every layout figure below is of the RTL before the mend.
+The rows of `signoff/pending` still cover whole checks (every setup item, and
+every electrical item); they are to be narrowed to the items that fail in the
+mended tile's sign-off run, which has not ended.
 
 Each sign-off item below is in `signoff/pending` with its cause and attempts.
 
