@@ -51,6 +51,11 @@ Clock tree            -195.9 ps before repair,         -219.4 ps, -97.0 ps, hold
 Global route          no overflow; -183.0 ps, after    no overflow; -110.0 ps, after    -119.5 ps, -77.5 ps after,
                       repairs -215.6 ps, hold +11.5 ps repairs -120.3 ps, hold +3.1 ps  hold -23.6 ps
 Detailed route        0 violations, 84 minutes         not run                          1 violation, 54 minutes
+Routed extraction     -224.6 ps, hold +7.0 ps,         not run                          -72.1 ps, hold -17.1 ps,
+                      2,565 slew pins                                                   1,803 slew pins
+ECO round 1           1,022 cells, 1 DRC violation;    not run                          -83.9 ps, hold +5.3 ps,
+                      -297.5 ps, hold +7.0 ps, 268                                      134 slew pins
+                      slew pins; loop stopped
 ===================== ================================ ================================ ==============================
 
 In R28 the worst paths after the clock tree run from ``late_leave_queue``
@@ -60,3 +65,10 @@ from the excess after the edge's leaves, which lies behind the leave decode.
 Taking it from the registered excess a cycle later would shorten that path
 but count a dropped cell in S one edge later, which the interface would have
 to state. That change is not made.
+
+R27's ECO round took slew from 2,565 to 268 pins at ``SS`` but setup from
+-224.6 to -297.5 ps, and its router left one violation, so the loop stopped
+after one round with that round's database, as its rule says. The finishing
+stage, the hand-off views and the sign-off run had not started when this
+record was written, and none of them is judged here.
+

@@ -36,10 +36,12 @@ update for timing with no change of behaviour (`make admission-equivalence`).
 
 Run R27 is `make signoff` from a clean clone of 817c51f on 10 threads (12 for
 the router), the layout of the mended tile (`runs/r27_mended_tile.rst`). Its
-detailed route ended with no violation, and its ECO and sign-off were still
-running at this commit, so no figure of it is in the table. Its setup is held
-back by the raise check's margin register, which read -194.5 ps after the
-clock tree and -215.6 ps at global route. Commit 53195e1 takes that path apart
+detailed route ended with no violation. Its one ECO round took slew from
+2,565 to 268 pins at SS but setup from -224.6 to -297.5 ps, and left one
+routing violation; its finishing stage and sign-off had not run at this
+commit, so no figure of it is in the table. Its setup is held back by the
+raise check's margin register, which read -194.5 ps after the clock tree and
+-215.6 ps at global route. Commit 53195e1 takes that path apart
 with no change of behaviour, and trial R28 (53195e1 through global route)
 read -97.0 ps after the clock tree and -120.3 ps at global route, where the
 drop gain into `settle_dip` is now the worst path. R26, a clean clone of
@@ -103,7 +105,9 @@ integration guide in `doc/integration.rst`. `runs/index.rst` lists every run.
 ## Open
 
 The mended tile has no finished layout or sign-off run at this commit (R27
-was in its ECO), so every layout figure below is of the RTL before the mend.
+had ended its ECO), so every layout figure below is of the RTL before the
+mend. The next release run is of 53195e1 or later, since R27's RTL carries the
+long raise check path.
 The rows of `signoff/pending` still cover whole checks (every setup item, and
 every electrical item); they are to be narrowed to the items that fail in the
 mended tile's sign-off run, which has not ended.
