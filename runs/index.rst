@@ -52,7 +52,7 @@ E31   e3a9c29  trunk nets first, three passes     n/a       n/a         n/a    n
 E32   4421552  scan enable slew check on R24      n/a       n/a         n/a    n/a        n/a   n/a
 R25   d59acdc  clean clone; route from 8473fd9    -82.6     -9,693      5.6    0          1     see record
 R26   f736b15  admission repair; stopped in CTS   -109.8    see record  n/a    n/a        n/a   see record
-R27   817c51f  admission repair, ECO round 1      -297.5    see record  7.0    0          1     see record
+R27   817c51f  finished layout, sign-off groups   -296.9    see record  7.1    0          1     see record
 R28   53195e1  global route trial, 3 threads      -120.3    see record  3.1    0          n/a   see record
 ===== ======== ================================== ========= =========== ====== ========== ===== ==========
 
@@ -106,8 +106,8 @@ figures are the sign-off's on extracted wires (hold at FF_aged), and its DRC
 count the ECO router's, where the sign-off's DRC passed.
 R26 to R28 are clean clones of the admission repair's commits
 (``r27_mended_tile.rst``). R26's figure is placement's, where it was judged
-and stopped. R27's WNS and hold are on the extraction after its ECO round, and its DRC
-count is the ECO router's; its finishing stage and sign-off had not run. R28 is a trial through global route, and its
+and stopped. R27's WNS and hold are its sign-off's (logic, layout and timing groups),
+and its DRC count the sign-off routing check's. R28 is a trial through global route, and its
 figures are at global route after the repairs.
 E30 is the clock tree stage of its commit on R24's placement, and its figures
 are the stage's after its repairs, on placement estimates.

@@ -69,6 +69,31 @@ to state. That change is not made.
 R27's ECO round took slew from 2,565 to 268 pins at ``SS`` but setup from
 -224.6 to -297.5 ps, and its router left one violation, so the loop stopped
 after one round with that round's database, as its rule says. The finishing
-stage, the hand-off views and the sign-off run had not started when this
-record was written, and none of them is judged here.
+stage read -297.5 ps and +7.0 ps of hold on extracted wires.
+
+Sign-off of R27
+---------------
+
+The hand-off views and the project's own checks were stopped, and the sign-off
+command ran on the finished layout in the same clone, with ``--only`` for
+every logic, layout and timing group (``-j 10``, ``--out build/signoff/r27``).
+The bench, coverage and mutant groups ran in ``make test`` on 53195e1 instead.
+It ended ``SIGNOFF FAIL civet_xpb (not signed off): 18 passed; failed:
+routing; open: slack, electrical``::
+
+    slack setup/func/SS fail -0.29694 ns, write_old[0] to check_margin[7]; 1656 of 34681 endpoints miss
+    electrical slew/func/SS fail 262 pins over; worst _095484_/B 0.2615 ns
+    electrical slew/func/TT fail 96 pins over
+    electrical slew/func/FF and FF_aged fail 63 pins over
+    electrical slew/shift/SS, TT, FF, FF_aged: the same pins
+    fail rules/Metal_Spacing/M2: 1, u_bank[4].west.data.sram.memory and write_data[42]
+
+Every other slack and electrical item passes, among them setup in shift mode
+and at TT, FF and FF_aged, hold (+7.1 ps), capacitance, fanout and port
+buffers. Size, structure, placement, crossings, equivalence, grid, LVS, DRC,
+macros, RTL, power (103.65 mW), parasitics, corners, IR drop, exceptions,
+constraints, clocks and SDC pass. The pending rows were narrowed to
+``setup/func/SS`` and ``slew/*`` from this report; the run was not repeated
+with the narrowed rows, so that the verdict under them is read from the items,
+not run.
 

@@ -38,8 +38,13 @@ Run R27 is `make signoff` from a clean clone of 817c51f on 10 threads (12 for
 the router), the layout of the mended tile (`runs/r27_mended_tile.rst`). Its
 detailed route ended with no violation. Its one ECO round took slew from
 2,565 to 268 pins at SS but setup from -224.6 to -297.5 ps, and left one
-routing violation; its finishing stage and sign-off had not run at this
-commit, so no figure of it is in the table. Its setup is held back by the
+routing violation. The sign-off command on its finished layout, run with
+`--only` for the logic, layout and timing groups (the bench groups ran in
+`make test`), ended `SIGNOFF FAIL civet_xpb (not signed off): 18 passed;
+failed: routing; open: slack, electrical`: setup -296.9 ps at SS (1,656
+endpoints), hold +7.1 ps, slew over at 262 pins at SS, routing failing on one
+M2 spacing at bank 4's SRAM left by the ECO's router, and DRC, LVS, equivalence,
+clocks and IR drop passing (`runs/r27_mended_tile.rst`). Its setup is held back by the
 raise check's margin register, which read -194.5 ps after the clock tree and
 -215.6 ps at global route. Commit 53195e1 takes that path apart
 with no change of behaviour, and trial R28 (53195e1 through global route)
@@ -104,13 +109,10 @@ integration guide in `doc/integration.rst`. `runs/index.rst` lists every run.
 
 ## Open
 
-The mended tile has no finished layout or sign-off run at this commit (R27
-had ended its ECO), so every layout figure below is of the RTL before the
-mend. The next release run is of 53195e1 or later, since R27's RTL carries the
-long raise check path.
-The rows of `signoff/pending` still cover whole checks (every setup item, and
-every electrical item); they are to be narrowed to the items that fail in the
-mended tile's sign-off run, which has not ended.
+The mended tile's only finished layout is R27's, whose RTL carries the long
+raise check path, so the figures below are of the RTL before the mend. The
+next release run is of 53195e1 or later. The rows of `signoff/pending` cover
+only the items that fail in R27's sign-off: setup in func at SS, and slew.
 
 Each sign-off item below is in `signoff/pending` with its cause and attempts.
 
