@@ -152,6 +152,7 @@ V25         1933a11  ``--only mutants,coverage -j 2``: coverage 3 of 3, mutants 
 V26         a6bc674  CI on a clean clone with the wire values, stripped buffer trees, register copies, new clock tree and ECO rounds: CI PASS in 17 minutes; bench 15 of 15, mutants 2 of 2, coverage 3 of 3
 V27         8473fd9  CI on a clean clone on a new machine, ``THREADS=3`` beside R25's ECO: CI PASS in 29 minutes; bench 15 of 15, mutants 2 of 2, coverage 3 of 3
 V28         21c3594  CI on a clean clone with R25's records, ``THREADS=6``: CI PASS in 19 minutes; bench 15 of 15, mutants 2 of 2, coverage 3 of 3
+V29         c3d82d5  CI on a clean clone, ``THREADS=4``, beside R27's sign-off run: CI PASS in 64 minutes; bench 15 of 15, mutants 2 of 2, coverage 3 of 3
 =========== ======== ==================================================================
 
 ``signoff.csv`` is written by ``signoff run signoff/civet_xpb.toml --record``
