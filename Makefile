@@ -279,7 +279,7 @@ scan-enable-slew: $(BUILD_DIR)/8_final.odb
 	openroad -no_init -exit scripts/scan_enable_slew.tcl 2>&1 | tee $(LOG_DIR)/scan_enable_slew.log
 
 # Wire estimates against the extraction, at SS on the finished layout
-# The first session measures the routed wires and times the SPEF, the helper fits the values, and
+# The first session measures the routed wires and times the SPEF, scripts/wire_correlation.py fits the values, and
 # the second session times the same endpoints on placement and global-route estimates.
 CORRELATION_DIR := $(BUILD_DIR)/wire_correlation
 

@@ -746,7 +746,7 @@ own values from ``flow/clock_tree.tcl``.
 
 The values are a least-squares fit on R24's finished layout and its SPEF.
 ``make wire-correlation`` runs ``scripts/wire_correlation.tcl`` and its
-helper ``scripts/wire_correlation.py``. For every signal net the probe walks
+script ``scripts/wire_correlation.py``. For every signal net the probe walks
 the routed wire and sums the centre-line length on each layer and the vias on
 each cut layer. It takes the net's total capacitance from the SPEF (ground
 and coupling, which is the ``*D_NET`` total, since the SPEF carries no pin

@@ -52,7 +52,7 @@ package xpb_model;
   localparam int INPUT_OFFSET [NUM_INPUTS] = '{0, 4, 8, 12};
   localparam int OUTPUT_OFFSET [NUM_OUTPUTS] = '{1, 2, 3, 5, 6, 7, 9, 10};
 
-  // Rotation helpers
+  // Rotations
   function automatic int phase_of(int edge_number);
     return ((edge_number % CELL_BEATS) + CELL_BEATS) % CELL_BEATS;
   endfunction

@@ -276,7 +276,7 @@ module civet_xpb_tb;
     return packet;
   endfunction
 
-  // Sender queue helpers
+  // Sender queues
   function automatic xpb_send_item push_cell(int source, xpb_cell packet, int not_before = -NEVER);
     xpb_send_item item = new(ITEM_CELL);
     item.packet = packet;
@@ -904,7 +904,7 @@ module civet_xpb_tb;
     end
   end
 
-  // Waiting helpers
+  // Waiting
   task automatic wait_steps(int count);
     repeat (count) @(step_done);
   endtask
