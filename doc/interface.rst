@@ -223,9 +223,9 @@ sampled, so the sender sees it at the latest at that edge plus 9. A credit
 under the threshold can leave one slot (4 cycles) after this bound when the
 change of S that makes it eligible reaches its test late, as described above
 for returns, dropped cells and a credit whose own queue's address returns, or
-when a configuration write holds it (see below). While the ``RESERVE`` writes of
-a configuration cell run, credits of both kinds can wait longer. The order in
-which one input's eligible credits leave is free.
+one slot for each configuration write that holds it (see below). While the
+``RESERVE`` writes of a configuration cell run, credits of both kinds can wait
+longer. The order in which one input's eligible credits leave is free.
 
 A credit that leaves the tile must come back in a cell soon enough for two
 credits to carry one cell in every rotation. The sender and the links must

@@ -118,6 +118,7 @@ Design and verification
   after the clock tree (-97.0 ps at SS).
 - Known limits of the design are listed in the interface specification
   (section Credits): a credit under the threshold can leave one slot after the
-  8-cycle bound near a full pool or around a configuration write, and a raise
+  8-cycle bound near a full pool, and one slot more for each configuration
+  write that holds it, and a raise
   is refused unless the shared space as admission counts it, a few edges late,
   covers it.
