@@ -61,6 +61,7 @@ module xpb_admission
   logic [SCALED_WIDTH-1:0]                       scaled_space [5];
   logic [SCALED_WIDTH-1:0]                       scaled_room [5];
   logic [EXCESS_WIDTH-1:0]                       next_excess [NUM_OUTPUTS];
+  logic [1:0]                                    next_leave_count [NUM_OUTPUTS];
   logic [NUM_OUTPUTS-1:0]                        fits [5];
   logic [NUM_OUTPUTS-1:0]                        threshold_fits [5];
   logic [2:0]                                    space_index;
@@ -97,6 +98,7 @@ module xpb_admission
   logic [NUM_QUEUES-1:0]                         arrive_ok;
   logic [NUM_QUEUES-1:0]                         drop_hit;
   logic [NUM_QUEUES-1:0]                         drop_ok;
+  logic [3:0]                                    excess_above [NUM_QUEUES];
   logic [NUM_QUEUES-1:0]                         drop_frees;
   logic [NUM_INPUTS-1:0]                         drop_frees_input;
   logic [2:0]                                    drop_gain;
@@ -240,7 +242,9 @@ module xpb_admission
   // A dropped cell is left out: it lands only on a failed queue, which sends no credit.
   always_comb begin
     for (int j = 0; j < NUM_OUTPUTS; j++) begin
-      next_excess[j] = excess_left[{next_input, 3'(j)}];
+      next_leave_count[j] = 2'(late_leave_valid[0] && late_leave_queue[0] == {next_input, 3'(j)})
+                          + (late_leave_valid[1] && late_leave_queue[1] == {next_input, 3'(j)} ? discard_amount : 2'd0);
+      next_excess[j] = excess[{next_input, 3'(j)}] - EXCESS_WIDTH'(next_leave_count[j]);
       for (int n = 0; n < 5; n++) begin
         fits[n][j] = SCALED_WIDTH'(8) < scaled_space[n]
                   && $signed(space_shifted[n]) > 11'sd0
@@ -421,10 +425,14 @@ module xpb_admission
   // A(q) falls by one, and max(A, r) with it while the queue is above its
   // reserve after this edge's leaves. That gain joins the space at the next
   // edge with the settling write's value, off the credit choice, so the space
-  // is never overstated.
+  // is never overstated. Each queue tests its excess after every possible leave
+  // count straight from the register, so the late count only selects a result.
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      drop_frees[q] = drop_ok[q] && !excess_left[q][EXCESS_WIDTH-1] && excess_left[q] != '0;
+      for (int k = 0; k < 4; k++) begin
+        excess_above[q][k] = $signed(excess[q] - EXCESS_WIDTH'(k)) > $signed(EXCESS_WIDTH'(0));
+      end
+      drop_frees[q] = drop_ok[q] && excess_above[q][leave_count[q]];
     end
     for (int i = 0; i < NUM_INPUTS; i++) begin
       drop_frees_input[i] = drop_frees[i * NUM_OUTPUTS +: NUM_OUTPUTS] != '0;
