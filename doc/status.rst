@@ -43,18 +43,22 @@ Flow
   reach the pointer manager's bank ports at -60.8 ps, so that copy does not
   stand beside all of its loads (R25).
 - The global route stage's wire length repair took its setup repair's start
-  from -119.5 to -202.5 ps on R25 (R24: -62.4 to -97.2 ps), and the stage
-  ended with -23.6 ps of hold after its detailed placement and incremental
-  route, which the ECO has to repair.
+  from -63.8 to -132.0 ps on R29 (E34), and the setup repair's result read 44
+  ps worse once the global router had routed the changed nets (-49.5 to -93.8
+  ps), with -3.5 ps of hold left for the ECO. A second round of the stage's
+  repairs on the routed estimates gained 12 ps and met hold in E34, and is not
+  in the flow.
+- The detailed router can leave violations that no later pass clears. On R29
+  the routing stage left 10 in one spot of about 5 x 2 um near
+  ``crossbar.lane[0].west_word[41]`` (x = 132 um, y = 20 um), and the ECO's
+  router left 11 there, which fail the sign-off's routing check. The flow has
+  no step that reroutes such a spot from scratch or spreads its cells.
+- R29's ECO was stopped by hand after its first round for lack of time, so
+  whether further rounds would have gained is not known.
 - The clock tree stage clocks the ingress's registers behind the buffer
   entries' clock gates as early as 273.8 ps against a mean of about 330 ps
   (R25, placement estimates), so the pointer manager's paths into the
   ingress lose up to 71 ps of skew.
-- The detailed router can leave a violation that no later pass clears: on
-  R25 the routing stage ended its 31 passes with one M2 spacing between bank
-  9's east data SRAM and ``net15419``, and the ECO's router ended with one on
-  the same pair 8 um south of it, which failed the sign-off's routing check.
-  The flow has no step that reroutes such a net from scratch.
 - With the clock trunk wires fixed, the route of the other nets ran at a
   fraction of its usual speed on R25 (10% of its first pass in 26 minutes,
   where the whole first pass takes 11 minutes without it). The cause was not
@@ -113,9 +117,6 @@ Design and verification
   under the threshold that a failed queue's share of the space causes. The
   pointer manager model took 197 to 217 s of its 300 s limit on this machine
   while a layout run was going.
-- The drop gain of the admission repair is formed from the excess after the
-  edge's leaves, and in trial R28 that path into ``settle_dip`` is the worst
-  after the clock tree (-97.0 ps at SS).
 - Known limits of the design are listed in the interface specification
   (section Credits): a credit under the threshold can leave one slot after the
   8-cycle bound near a full pool, and one slot more for each configuration

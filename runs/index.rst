@@ -54,6 +54,8 @@ R25   d59acdc  clean clone; route from 8473fd9    -82.6     -9,693      5.6    0
 R26   f736b15  admission repair; stopped in CTS   -109.8    see record  n/a    n/a        n/a   see record
 R27   817c51f  finished layout, sign-off groups   -296.9    see record  7.1    0          1     see record
 R28   53195e1  global route trial, 3 threads      -120.3    see record  3.1    0          n/a   see record
+R29   961891b  release run, make signoff          -118.4    -11,180     4.8    0          11    17,784 um2
+E34   961891b  global route repairs on R29's tree -81.8     see record  15.0   0          n/a   n/a
 ===== ======== ================================== ========= =========== ====== ========== ===== ==========
 
 Cell area from R04 on includes the tap and end cap cells. Hold is not judged
@@ -104,6 +106,12 @@ R25 is ``make signoff`` from a clean clone of d59acdc, whose routing stage was
 stopped and run again at 8473fd9 in the same clone and build folder; its
 figures are the sign-off's on extracted wires (hold at FF_aged), and its DRC
 count the ECO router's, where the sign-off's DRC passed.
+R29 is ``make signoff`` from a clean clone of 961891b (``r29_release.rst``),
+whose ECO was stopped by hand after its first round; its figures are the
+sign-off's on extracted wires (hold at FF_aged), and its DRC count the ECO
+router's and the sign-off routing check's. E34 runs the global route stage of
+961891b on R29's clock tree database with a second round of its repairs, and
+its figures are that round's at global route.
 R26 to R28 are clean clones of the admission repair's commits
 (``r27_mended_tile.rst``). R26's figure is placement's, where it was judged
 and stopped. R27's WNS and hold are its sign-off's (logic, layout and timing groups),
@@ -153,11 +161,12 @@ V26         a6bc674  CI on a clean clone with the wire values, stripped buffer t
 V27         8473fd9  CI on a clean clone on a new machine, ``THREADS=3`` beside R25's ECO: CI PASS in 29 minutes; bench 15 of 15, mutants 2 of 2, coverage 3 of 3
 V28         21c3594  CI on a clean clone with R25's records, ``THREADS=6``: CI PASS in 19 minutes; bench 15 of 15, mutants 2 of 2, coverage 3 of 3
 V29         c3d82d5  CI on a clean clone, ``THREADS=4``, beside R27's sign-off run: CI PASS in 64 minutes; bench 15 of 15, mutants 2 of 2, coverage 3 of 3
+V30         961891b  CI on a clean clone, ``THREADS=4``, beside R29: CI PASS in 56 minutes; bench 15 of 15, mutants 2 of 2 (29 of 30 and 19 of 20), coverage 3 of 3
 =========== ======== ==================================================================
 
 ``signoff.csv`` is written by ``signoff run signoff/civet_xpb.toml --record``
 (``make signoff SIGNOFF_ARGS=--record``), and holds the main figures of the
-last recorded whole run, R23.
+last recorded whole run, R29.
 
 The mutant record is in ``m01_mutants.rst``. V05 traced the eight chains from
 ``scan_in`` to ``scan_out`` through the placed netlist (2,007, 2,007, 2,008,
