@@ -84,6 +84,13 @@ Design and verification
   random cycles with back-to-back writes to one queue, and fails on both
   mutants (the first is its planted fault, ``make
   admission-equivalence-selftest``; the second was run once by hand).
+- The locked testbench does not catch the admission unit with its hold of
+  credits under the threshold at a write's check edge removed. That fault was
+  planted by hand and run once on 53195e1, where the other two hand-planted
+  faults of the repair (the drop gain at zero, the write two steps before
+  counted as no change) failed the bench. A bench step that raises a reserve
+  at a chosen slot catches it in a scratch build, but the bench is locked, so
+  it is not in the tree.
 - The locked testbench cannot tell every register copy from its original. A
   read engine's ``dequeue_pending_copy`` reset to one failed all 12 runs
   (the stray request at the first edge after reset is refused and counted),
