@@ -162,6 +162,7 @@ V27         8473fd9  CI on a clean clone on a new machine, ``THREADS=3`` beside 
 V28         21c3594  CI on a clean clone with R25's records, ``THREADS=6``: CI PASS in 19 minutes; bench 15 of 15, mutants 2 of 2, coverage 3 of 3
 V29         c3d82d5  CI on a clean clone, ``THREADS=4``, beside R27's sign-off run: CI PASS in 64 minutes; bench 15 of 15, mutants 2 of 2, coverage 3 of 3
 V30         961891b  CI on a clean clone, ``THREADS=4``, beside R29: CI PASS in 56 minutes; bench 15 of 15, mutants 2 of 2 (29 of 30 and 19 of 20), coverage 3 of 3
+V31         ecb1f04  CI on a clean clone with R29's records and pending rows, ``THREADS=12``, on an idle machine: CI PASS in 19 minutes; bench 15 of 15, mutants 2 of 2, coverage 3 of 3
 =========== ======== ==================================================================
 
 ``signoff.csv`` is written by ``signoff run signoff/civet_xpb.toml --record``
