@@ -52,11 +52,26 @@ Flow
 - The detailed router can leave violations that no later pass clears. On R29
   the routing stage left 10 in one spot of about 5 x 2 um near
   ``crossbar.lane[0].west_word[41]`` (x = 132 um, y = 20 um), and the ECO's
-  router left 11 there, which fail the sign-off's routing check. The flow has
-  no step that reroutes such a spot from scratch or spreads its cells.
+  router left 11 there, which fail the sign-off's routing check. R30's
+  routing stage left 2 M3 spacings to VDD there, and R31's 8 violations at
+  x = 137.5 to 138.3 um, y = 18.3 to 19.6 um. The flow has no step that
+  reroutes such a spot from scratch or spreads its cells.
 - R29's ECO was stopped by hand after its first round for lack of time, so
   whether further rounds would have gained is not known. ``ECO_ROUNDS`` now
   bounds the rounds as a setting; R30 ran one.
+- When the ECO's router stops on a pin without an access point (DRT-1231), the
+  ECO drops every signal net's wires and routes them again from the guides,
+  which is as long as the routing stage (134 minutes in R31's routing
+  stage). R31's ECO took that path, and on R31's machine the whole
+  ``make signoff`` is estimated at over 8 hours, longer than a working
+  session. Dropping only the named pin's net did not converge (R24);
+  dropping the nets that pass round the named pin, rather than every net, is
+  untried.
+- The global route stage read -63.8 ps after its repairs in R31 and -39.1 ps
+  in R30, from the same clock tree database (its figures repeated R30's
+  exactly) and the same script at the same thread count, on two machines of
+  the same kind. The cause was not traced, so a stage's figures may not
+  repeat from one machine to another.
 - The clock tree stage clocks the ingress's registers behind the buffer
   entries' clock gates as early as 273.8 ps against a mean of about 330 ps
   (R25, placement estimates), so the pointer manager's paths into the

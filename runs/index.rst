@@ -58,6 +58,7 @@ R29   961891b  release run, make signoff          -118.4    -11,180     4.8    0
 E34   961891b  global route repairs on R29's tree -81.8     see record  15.0   0          n/a   n/a
 E35   961891b  R29 paths by start; GR trials      -120.1    see record  n/a    n/a        n/a   n/a
 R30   d877679  trial, finished layout, no signoff -57.5     see record  6.3    0          0     see record
+R31   f85de22  release run, stopped in ECO route  -79.5     see record  10.9   0          8     see record
 ===== ======== ================================== ========= =========== ====== ========== ===== ==========
 
 Cell area from R04 on includes the tap and end cap cells. Hold is not judged
@@ -123,6 +124,10 @@ of d877679 from global route on the placement and clock tree of a clean clone
 of 227c35d, in the same build folder (``r30_trial.rst``); its WNS and hold are
 the flow's on extracted wires at SS, its DRC count the ECO router's, and its
 sign-off did not run.
+R31 is ``make signoff`` from a clean clone of f85de22 into an empty build
+folder (``r31_release.rst``), which the end of the working session stopped in
+its ECO's route; its WNS and hold are the flow's on the routed extraction at
+SS, before the ECO, and its DRC count the routing stage's router's.
 R26 to R28 are clean clones of the admission repair's commits
 (``r27_mended_tile.rst``). R26's figure is placement's, where it was judged
 and stopped. R27's WNS and hold are its sign-off's (logic, layout and timing groups),

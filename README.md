@@ -37,6 +37,15 @@ below M5, 25 clock pins and 11 scan enable pins over their limits
 (`runs/r30_trial.rst`). Its sign-off did not run, so R30 is not a release
 and the table below stays R29's.
 
+The release run R31, `make signoff` of f85de22 (the flow of d877679) from a
+clean clone into an empty build folder, was stopped by the end of the working
+session in its ECO's route (`runs/r31_release.rst`). It reached a routed
+layout with -79.5 ps of setup at SS on the flow's own extracted timing before
+the ECO, and its router left 8 violations in the spot where R29's lie. On
+this machine its stages to the ECO took 4 hours 45 minutes, and the whole
+run needs more than one working session. R29 (961891b) stays the last
+finished layout and the table below stays its.
+
 The RTL is release 1.0's with the admission repair. A cell dropped for a
 failed queue uses the credit that its sender spent, and a reserve raise is
 refused unless the shared space covers it (interface specification, sections
@@ -93,7 +102,8 @@ The test command is:
 hand-off views and the hand-over reports, runs the project's own checks and
 then the `signoff` command, which is the project's sign-off. It took about six
 and a half hours on 10 threads (12 for the detailed router) in R29, with one
-ECO round. CI runs `.ci/run`. The targets, the tools that the project needs and the thread and
+ECO round. R31 took 4 hours 45 minutes to reach the ECO on a slower machine
+of the same kind, where the whole run is estimated at over 8 hours. CI runs `.ci/run`. The targets, the tools that the project needs and the thread and
 memory settings are in `doc/build.rst`.
 
 The specification is in `doc/interface.rst`, `doc/plan.rst` and
@@ -107,19 +117,23 @@ fails on R29, with its cause and attempts. R29's sign-off ran with earlier
 rows, so its verdict lists routing, DRC and LVS as failed. A release layout of
 the current flow, by one `make signoff` from a clean clone into an empty
 build folder with its whole sign-off, has not been made: R30 shows what that
-flow reaches, without a sign-off.
+flow reaches, without a sign-off, and R31 stopped in its ECO.
 
 - Setup at SS: -118.4 ps on R29, from the pointer manager's queue `failed`
   flags across the strip into the admission unit's counts of queues 6 and 7,
   whose capture clock arrives 94 ps before the launch clock, through a chain
   of 12 repeaters that the wire length repair built. Release 1.0 read
   -62.0 ps. Setup in shift mode and at TT, FF and FF_aged passes. R30 read
-  -57.5 ps with the current flow, without a sign-off.
+  -57.5 ps with the current flow, without a sign-off. R31 read -79.5 ps on
+  its routed extraction before the ECO, with `ingress[0].link.enqueue_queue`
+  as the worst endpoint from its global route on.
 - Routing, DRC and LVS: the detailed router left 10 shorts and one spacing in
   one spot of about 5 x 2 um near `crossbar.lane[0].west_word[41]` (x = 132
   um, y = 20 um), which LVS reads as 6 shorts, and the DRC deck finds one V1
   corner spacing (V1.S.2) at (102.17, 87.65) um. R30's ECO router left no
-  violation; its DRC and LVS were not run.
+  violation; its DRC and LVS were not run. R31's routing stage left 8
+  violations at x = 137.5 to 138.3 um, y = 18.3 to 19.6 um, in the same
+  spot.
 - Data slew: 125 pins above 100 ps at SS on R29, worst 119.3 ps at a
   repeater (4 at TT, 3 at FF and FF_aged). R30: 59 pins at SS.
 - Clock insertion: 360.8 ps at SS on R29 against the 350 ps limit (R30:
