@@ -61,8 +61,15 @@ What the figures show
   them where R30 read -39.1 ps. The cause of the difference was not traced;
   the thread count was the same.
 - From the global route on, the worst endpoint is
-  ``ingress[0].link.enqueue_queue[1]``, not the admission unit's counts that
-  bound R29 and R30.
+  ``ingress[0].link.enqueue_queue[1]``. On the routed extraction, timed again
+  at ``SS`` with the flow's set-up on the routing stage's database (an
+  analysis session outside the flow), 44 of the 52 failing endpoints start at
+  the pointer manager's queue ``failed`` flags, as in R29: queue 1's reaches
+  ``ingress[0].link.enqueue_queue[1]`` at -79.5 ps (35 endpoints) and queue
+  2's reaches ``admission.held[6][3]`` at -72.3 ps (9). The other 8 are
+  within -9.1 ps. On the worst path the launch clock arrives at the flag at
+  305.4 ps and the capture clock at 238.9 ps, and 917 ps of data path holds
+  19 wire and length repeaters.
 - The detailed router's last 8 violations lie in the spot where R29 left its
   shorts and R30 its two M3 spacings (x = 132 to 138 um, y = 18 to 22 um),
   beside the supply rails.
