@@ -62,7 +62,8 @@ Flow
 - When the ECO's router stops on a pin without an access point (DRT-1231), the
   ECO drops every signal net's wires and routes them again from the guides,
   which is as long as the routing stage (134 minutes in R31's routing
-  stage). R31's ECO took that path, and on R31's machine the whole
+  stage). R31's ECO took that path, and did not converge: 3,578 violations
+  after 16 passes, where the routing stage had 85. On R31's machine the whole
   ``make signoff`` is estimated at over 8 hours, longer than a working
   session. Dropping only the named pin's net did not converge (R24);
   dropping the nets that pass round the named pin, rather than every net, is

@@ -10,8 +10,8 @@ R30 ran from global route; f85de22 changes only documents and run records.
 It ran on a new machine of the same kind (15 cores, 48 GiB).
 
 R31 had not finished when the working session had to end: its ECO's route
-was running, so it has no finished layout, no own checks and no sign-off.
-Its figures below are the flow's own, from its logs.
+was running and not converging, so it has no finished layout, no own checks
+and no sign-off. Its figures below are the flow's own, from its logs.
 
 Stages
 ------
@@ -46,8 +46,11 @@ ECO round 1 route              attempt 1 stopped after 4 minutes on a pin       
                                without an access point (DRT-1231,
                                ``ingress[1].link.buffer[1].word[41]``'s SE
                                pin); attempt 2, every signal net's wires
-                               dropped and routed again from the guides, was
-                               running at the session's end
+                               dropped and routed again from the guides, had
+                               3,578 violations after 16 passes in 80
+                               minutes (the routing stage: 85), 1,816 of
+                               them shorts on M2 to M7 and their vias, and
+                               was still running at the session's end
 ===================== ======== ================================================ ================================
 
 What the figures show
@@ -77,13 +80,19 @@ What the figures show
   the extracted values for the nets that it leaves alone and placement
   estimates for those that it changes (``doc/status.rst``). What the routed
   result reads was not measured.
-- The ECO route's second attempt routes every signal net again, which took
-  134 minutes in the routing stage, so the whole ``make signoff`` of this
-  tile needs more than one working session on this machine: 4 hours 45
-  minutes to the ECO, and by R29's and R30's stage times and this run's
-  routing stage an estimated 2.5 hours more for the ECO's route, the
-  finishing stage and the views, and 1.3 hours for the own checks and the
-  sign-off.
+- The ECO route's second attempt routes every signal net again from the
+  guides, with the clock nets' wires kept. Its violations fell from 60,252
+  after the first pass to 4,245 after the seventh, and then by about 100 a
+  pass, to 3,578 after the sixteenth, where the routing stage had 85: its
+  30 passes could not end clean. The report of its violations is written
+  only at its end, so which nets they lie on was not seen. The cause is not
+  known; the routing stage routed the same nets with the clock nets beside
+  them from the start.
+- The whole ``make signoff`` of this tile needs more than one working
+  session on this machine: 4 hours 45 minutes to the ECO, and by R29's and
+  R30's stage times an estimated 2 hours more for an ECO whose route needs no
+  second attempt, the finishing stage and the views, and 1.3 hours for the
+  own checks and the sign-off.
 
 What was not run
 ----------------

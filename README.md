@@ -41,9 +41,11 @@ The release run R31, `make signoff` of f85de22 (the flow of d877679) from a
 clean clone into an empty build folder, was stopped by the end of the working
 session in its ECO's route (`runs/r31_release.rst`). It reached a routed
 layout with -79.5 ps of setup at SS on the flow's own extracted timing before
-the ECO, and its router left 8 violations in the spot where R29's lie. On
-this machine its stages to the ECO took 4 hours 45 minutes, and the whole
-run needs more than one working session. R29 (961891b) stays the last
+the ECO, and its router left 8 violations in the spot where R29's lie. The
+ECO's router stopped on a pin without an access point, and its second
+attempt, which routes every signal net again, still had 3,578 violations
+after 16 passes. On this machine its stages to the ECO took 4 hours 45
+minutes, and the whole run needs more than one working session. R29 (961891b) stays the last
 finished layout and the table below stays its.
 
 The RTL is release 1.0's with the admission repair. A cell dropped for a
