@@ -10,8 +10,8 @@ R30 ran from global route; f85de22 changes only documents and run records.
 It ran on a new machine of the same kind (15 cores, 48 GiB).
 
 R31 had not finished when the working session had to end: its ECO's route
-was running and not converging, so it has no finished layout, no own checks
-and no sign-off. Its figures below are the flow's own, from its logs.
+was not converging, and the run was stopped in it, so it has no finished
+layout, no own checks and no sign-off. Its figures below are the flow's own, from its logs.
 
 Stages
 ------
@@ -49,8 +49,8 @@ ECO round 1 route              attempt 1 stopped after 4 minutes on a pin       
                                dropped and routed again from the guides, had
                                3,578 violations after 16 passes in 80
                                minutes (the routing stage: 85), 1,816 of
-                               them shorts on M2 to M7 and their vias, and
-                               was still running at the session's end
+                               them shorts on M2 to M7 and their vias; it
+                               was stopped there, at the session's end
 ===================== ======== ================================================ ================================
 
 What the figures show
